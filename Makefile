@@ -39,7 +39,7 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: flow-final $(FINISHED_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD)/flow -D fill=$(BUILD)/fill --out $(BUILD)/signoff/gomelo -j $(THREADS)
 	$(MAKE) own-checks
 
 own-checks: flow-final

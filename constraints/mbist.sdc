@@ -20,3 +20,9 @@ set_output_delay {*}$chain_board -min 0.0 [get_ports scan_out[*]]
 
 # scan_out carries the last flop of each chain and means nothing in this mode
 set_false_path -to [get_ports scan_out[*]]
+
+# scan_in reaches only the scan inputs of the chain heads, which scan_en = 0
+# deselects in this mode, so only its hold check is kept. The equivalence check
+# of sign-off proves the final netlist equal to the unscanned one with
+# scan_en and test_mode at 0.
+set_false_path -setup -from [get_ports scan_in[*]]

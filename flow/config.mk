@@ -59,19 +59,6 @@ export MACRO_PLACEMENT_TCL = $(GOMELO_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(GOMELO_ROOT)/flow/rows.tcl
 export PDN_TCL = $(GOMELO_ROOT)/flow/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.72
-export POST_DETAIL_PLACE_TCL = $(GOMELO_ROOT)/flow/supplies.tcl
-
-# Clock tree: the kit's fanout limit of 8 binds the leaves too
-export CTS_CLUSTER_SIZE = 8
-# Mid-size buffers: with the largest ones the tree drew 40% of standard-cell power
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(GOMELO_ROOT)/flow/post_cts.tcl
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
-
-# Routing and fill: plain fill cells, since decap cells break Metal1 spacing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Placement, clock tree and routing settings, kept apart so that a change
+# there redoes the layout from placement and not synthesis
+include $(GOMELO_ROOT)/flow/layout.mk

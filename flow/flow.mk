@@ -2,7 +2,7 @@
 # its work when the content of its inputs changes, not their dates.
 
 GOMELO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_DIR := $(GOMELO_ROOT)/build/flow
+FLOW_DIR := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/gomelo_chip/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/gomelo_chip/base
 FLOW_STAMPS := $(FLOW_DIR)/stamps
@@ -30,8 +30,10 @@ FLOORPLAN_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, \
   macros.tsv macro_place.tcl rows.tcl pdn.tcl scan_flops.tcl)
 MODE_SDCS := $(GOMELO_ROOT)/flow/gomelo_flow.sdc \
   $(addprefix $(GOMELO_ROOT)/constraints/, func.sdc mbist.sdc shift.sdc)
-PLACE_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, supplies.tcl check_place.tcl scan_chains.tcl)
-CTS_INPUTS := $(GOMELO_ROOT)/flow/post_cts.tcl $(MODE_SDCS)
+PLACE_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, layout.mk supplies.tcl check_place.tcl scan_chains.tcl)
+CTS_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, post_cts.tcl clock_fanout.tcl tx_balance.tcl shift_hold.tcl) $(MODE_SDCS)
+GRT_INPUTS := $(GOMELO_ROOT)/flow/macro_antennas.tcl
+ROUTE_INPUTS := $(GOMELO_ROOT)/flow/decap.tcl
 
 # The stamp holds the inputs' hashes and is rewritten only when they change
 define content_stamp
@@ -62,6 +64,12 @@ $(FLOW_STAMPS)/place.inputs: FORCE
 $(FLOW_STAMPS)/cts.inputs: FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 
+$(FLOW_STAMPS)/grt.inputs: FORCE
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(FLOW_STAMPS)/route.inputs: FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
 # Synthesis, then the census that sizes the floorplan
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.inputs
 	$(ORFS) clean_synth
@@ -88,19 +96,22 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.in
 	done
 	touch $@
 
-# Clock tree with the constraints read again on the built tree, then timing repair
+# Clock tree with the constraints read again on the built tree, then timing
+# repair, then hold repair in shift mode on the same database
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.inputs
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(GOMELO_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 	touch $@
 
 # Global routing with antenna repair; detailed routing only starts from here
-$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.inputs
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	touch $@
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.inputs
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

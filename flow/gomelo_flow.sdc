@@ -22,3 +22,7 @@ set_output_delay -clock spi_clk -min 0.0 -add_delay $chain_outputs
 # their trees stay within a core period. Their hold is not a real requirement.
 set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# Repair keeps two loads below the Liberty limit of 8, because the router's
+# antenna repair hangs up to three diodes on a net after repair is done
+set_max_fanout 6 [current_design]

@@ -62,4 +62,28 @@ dict for {side names} $pad_rows {
   lappend pad_cells {*}$names
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_cells -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+
+# Signal ports on TopMetal1 of their bond pads, since TopMetal2 carries power
+# only. The bond pad's pin covers every layer from Metal2 up, so the port
+# stays on the pad's own metal.
+set block [ord::get_db_block]
+set port_layer [[$block getTech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 remove_io_rows

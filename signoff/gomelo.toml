@@ -2,15 +2,17 @@ include = "signoff/gomelo.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database checked; while working, -D stage=5_1_grt names an earlier stage and -D work=build/NAME another work folder
+# The database checked; while working, -D stage=5_1_grt names an earlier stage, and -D work=build/NAME/flow
+# with -D fill=build/NAME/fill another build folder
 [vars]
 stage = "6_final"
 work = "build/flow"
+fill = "build/fill"
 
 [files]
 synth = "$work/results/ihp-sg13g2/gomelo_chip/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/gomelo_chip/base/$stage.odb"
-gds = "build/fill/gomelo_chip.gds"
+gds = "$fill/gomelo_chip.gds"
 
 [[mode]]
 name = "func"
