@@ -26,8 +26,8 @@ First review
      - Each macro below one stage's root gate: the first codeword after idle written with no clock, or the last one of a burst read with no clock.
      - serious
      - Memory root gate enabled a cycle ahead by any stage's request, a leaf gate per macro, capture registers below the same gate.
-     - bench runs workload and idle (idle-to-burst and burst-to-idle); gate-level run
-     - passed on RTL (idle, workload, mbist runs); gate-level run open
+     - bench runs workload and idle (idle-to-burst and burst-to-idle); gate-level runs of sign-off
+     - passed on RTL (idle, workload, mbist runs) and on the synthesized and routed netlists of R05 (sign-off gatesim, every bench run from three random starts and from all ones)
    * - DR-3
      - SPI reset synchronizer on a clock that stops between frames: the first frame after rst_n loses two bits.
      - serious
@@ -62,8 +62,8 @@ First review
      - MBIST with only TRIAL_ENABLE cleared: a bank written in the cycle before A_BIST_EN rises, symbols accepted but not stored, BIST data sent out.
      - serious
      - MBIST holds the datapath reset; wrappers hold A_MEN low around A_BIST_EN changes; rx waits for rx_sof.
-     - bench run mbist (entered during traffic, assertion on the macro rule, decode after exit); gate-level run
-     - passed on RTL (mbist run); gate-level run open
+     - bench run mbist (entered during traffic, assertion on the macro rule, decode after exit); gate-level runs of sign-off
+     - passed on RTL (mbist run) and on the routed netlist of R05 (sign-off gatesim, MBIST over SPI included)
    * - DR-9
      - 52% of the core on a netlist without scan leaves the placed design at 67-71% of the free area, 78% in the trial field.
      - serious
@@ -75,13 +75,13 @@ First review
      - serious
      - Die sized from pad rows plus about 40 um of fillers per row.
      - DRC of the pad ring in the first full run
-     - open until the full DRC run
+     - pads spread with an I/O filler on both sides of every pad; DRC result in the R05 sign-off record
    * - DR-11
      - Macro clock-to-output and hold taken from the smallest table entries.
      - minor
      - 5.22 ns read and about 1.0 ns slow-corner hold; two delay cells per address net in the channel budget.
-     - placed timing report of the macro read and hold paths
-     - passed at global route (R03: setup met, macro-input hold repaired by the flow); sign-off timing open
+     - placed timing report of the macro read and hold paths; sign-off timing
+     - passed at global route (R03) and in sign-off timing of R05: no macro read or macro-input hold path among the misses at any corner. One slew miss on a macro address pin (0.84 ns against 0.60) is repaired in the flow from R06 on
 
 Second review
 -------------
@@ -130,5 +130,5 @@ Second review
      - A capture register below a leaf gate that opens only in access cycles gets no edge after an isolated read.
      - serious
      - The leaf gate stays open one cycle after each read, with A_MEN low in that cycle unless there is a new access.
-     - bench runs workload and mbist; gate-level run
-     - passed on RTL (workload, mbist runs); gate-level run open
+     - bench runs workload and mbist; gate-level runs of sign-off
+     - passed on RTL (workload, mbist runs) and on the routed netlist of R05 (sign-off gatesim)
