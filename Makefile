@@ -42,12 +42,26 @@ signoff: flow-final $(FINISHED_GDS)
 	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD)/flow -D fill=$(BUILD)/fill --out $(BUILD)/signoff/gomelo -j $(THREADS)
 	$(MAKE) own-checks
 
+# Every own check runs, and the target fails at the end if any of them failed
+OWN_CHECKS = \
+  "scripts/scan_shift.sh $(FINAL_NETLIST)" \
+  "scripts/four_state_reset.sh $(FINAL_NETLIST)" \
+  "$(PYTHON) scripts/gated_flops.py $(FINAL_NETLIST) --top gomelo_chip" \
+  "scripts/power_ratios.sh $(FINAL_ODB)" \
+  "openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB)"
+
 own-checks: flow-final
-	scripts/scan_shift.sh $(FINAL_NETLIST)
-	scripts/four_state_reset.sh $(FINAL_NETLIST)
-	$(PYTHON) scripts/gated_flops.py $(FINAL_NETLIST) --top gomelo_chip
-	scripts/power_ratios.sh $(FINAL_ODB)
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $$check || { failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$check"; }; \
+	done; \
+	for corner in slow fast; do \
+	  echo "== clock report, $$corner corner"; \
+	  ODB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks failed: $$failed"; \
+	test $$failed -eq 0
 
 # Seal ring and density fill, added to the GDS alone
 FILL_KEEPOUT := $(shell awk '/^export CORE_AREA/ {x = $$6; y = $$7} /^export MONITOR_KEEPOUT/ {k = $$4} END {print x - k, y - k, x, y}' flow/config.mk)
