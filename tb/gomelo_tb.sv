@@ -510,6 +510,8 @@ module gomelo_tb;
   always @(negedge tx_clk) if (monitor_on) check_tx();
 
   // Resets seen by the model
+  bit decision_race = 1'b0;
+
   function automatic void datapath_reset_starts();
     int in_flight = int'(receiving) + waiting.size() + int'(tx_active);
 
@@ -520,7 +522,7 @@ module gomelo_tb;
     foreach (waiting[i]) begin
       if (waiting[i].release_edge - rx_edge < 20)
         fail("bench: datapath reset lands on a release");
-      if ($realtime >= waiting[i].last_time + (KEY_EQUATION_CYCLES + waiting[i].n) * core_period)
+      if (!decision_race && $realtime >= waiting[i].last_time + (KEY_EQUATION_CYCLES + waiting[i].n) * core_period)
         fail("bench: datapath reset may meet a select decision");
     end
 
@@ -950,6 +952,89 @@ module gomelo_tb;
     check_counters(1'b1);
   endtask
 
+  // Offset of a time from the last rising core_clk edge
+  realtime core_reference = 0.0;
+
+  function automatic realtime core_phase(realtime when);
+    return when - core_reference - core_period * $floor((when - core_reference) / core_period);
+  endfunction
+
+  // One codeword, then CORE_RESET with its last data edge 1 ns after the core edge that lies offset cycles
+  // past the last symbol. The codeword is started at the same rx_clk phase to core_clk every time, because
+  // the clocks are unrelated and equal offsets must meet the select decision in the same core cycle.
+  task automatic reset_at_decision(input int record, input int offset, output bit counted);
+    int total = accepted_total;
+    realtime last_time;
+    realtime frame_start;
+    logic [15:0] value;
+
+    next_slot();
+    forever begin
+      last_time = $realtime + rx_period / 2.0 + real'(record_n[record] - 1) * rx_period;
+      if (slot_open(1) && core_phase(last_time) >= 1.0 && core_phase(last_time) < 1.25) break;
+      put_idle(1'b0);
+      next_slot();
+    end
+    for (int a = 0; a < record_n[record]; a++) begin
+      if (a > 0) next_slot();
+      put_symbol(record, a);
+    end
+    stop_traffic();
+    wait_accepted(total + 1);
+
+    frame_start = last_time - core_phase(last_time) + real'(offset) * core_period + 1.0 - SPI_SETUP - 23.0 * 2.0 * SPI_HALF;
+    if (frame_start < $realtime) fail("bench: register write scheduled in the past");
+    else #(frame_start - $realtime);
+    write_register(CONTROL, 16'h0001);
+    write_register(CONTROL, 16'h0000);
+
+    // FAILED may or may not count a codeword that is decided and discarded at once, DECODED never
+    read_register(DECODED, value);
+    if (value != 16'(expected_decoded)) begin
+      fail($sformatf("CORE_RESET %0d core cycles after the last symbol: DECODED reads %0d, expected %0d with every trial off",
+                     offset, value, expected_decoded));
+      expected_decoded = int'(value);
+    end
+    read_register(FAILED, value);
+    counted = value == 16'(expected_failed + 1);
+    if (counted) expected_failed++;
+    else if (value != 16'(expected_failed))
+      fail($sformatf("CORE_RESET %0d core cycles after the last symbol: FAILED reads %0d, expected %0d or %0d",
+                     offset, value, expected_failed, expected_failed + 1));
+  endtask
+
+  // The early offset has the reset in force before the earliest select decision and the late one writes it
+  // after the latest (K started within 20 cycles, 160 for K, n + 8 for C, 4 for select). Halving the
+  // interval ends with one attempt on the core cycle of the decision itself.
+  task automatic sweep_reset_over_decision(input int record);
+    int n = record_n[record];
+    int early = KEY_EQUATION_CYCLES + n - int'($ceil(WRITE_SETTLE / core_period)) - 2;
+    int late = n + 200;
+    int middle;
+    bit counted;
+
+    write_register(TRIAL_ENABLE, 16'h0000);
+    decision_race = 1'b1;
+    @(posedge core_clk);
+    core_reference = $realtime;
+
+    reset_at_decision(record, early, counted);
+    if (counted) fail($sformatf("FAILED counts a codeword reset %0d core cycles after its last symbol", early));
+    reset_at_decision(record, late, counted);
+    if (!counted) fail($sformatf("FAILED misses a codeword reset %0d core cycles after its last symbol", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      reset_at_decision(record, middle, counted);
+      if (counted) late = middle;
+      else early = middle;
+    end
+    $display("CORE_RESET written %0d core cycles after the last symbol discards the codeword uncounted, %0d cycles after counts it",
+             early, late);
+
+    decision_race = 1'b0;
+    write_register(TRIAL_ENABLE, TRIAL_ENABLE_RESET);
+  endtask
+
   bit restart_traffic = 1'b0;
 
   task automatic run_resets();
@@ -1030,6 +1115,10 @@ module gomelo_tb;
         if (value != 16'h5253) fail($sformatf("first frame after rst_n reads ID 0x%04x", value));
       end
     join
+    check_counters(1'b1);
+
+    // CORE_RESET swept over the select decision of a codeword that no trial may decode
+    sweep_reset_over_decision(first);
     check_counters(1'b1);
   endtask
 
