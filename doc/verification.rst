@@ -114,7 +114,7 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and a m
      - Why the ports cannot show it
    * - 11
      - the rx side copies CODE_LENGTH on every rx cycle while the toggle from the register file is high, rather than once after each change
-     - the register file changes the held value only together with the toggle. After an even-numbered write the rx side therefore takes the new n one or two rx cycles early, which is inside the 300 ns in which either n may apply, and it ends on the value written in every case
+     - the register file changes the held value only together with the toggle. After an even-numbered write the rx side therefore takes the new n one or two rx cycles early, which is inside the 300 ns in which either n may apply, and with rx_clk running it ends on the value written
    * - 14
      - the test pin of one rx FIFO entry gate is tied low
      - it acts only with scan_en high, which the testbench never sets, and the scan shift script covers it on the netlist
@@ -158,6 +158,8 @@ Limits
 
 The testbench does not check where inside its 150 ns window a reset acts, nor that an rx_sof within 200 ns of the release of a datapath reset is ignored, because the specification gives no exact time. The point at which an abandoned output turns to tx_fail is only bounded from below by the symbols already out, since the symbols already in the tx FIFO leave corrected. CODE_LENGTH is never changed within 300 ns of an rx_sof, so the case where either n may apply is not exercised. The testbench reads MISO only at the sampling points, not between them. It cannot see clock gating, so a gate held open is found only by the power figures. Apart from the sweep at the end of the resets run, a datapath reset never starts after the earliest select decision of a waiting codeword.
 
-CODE_LENGTH is never written while rx_clk is stopped. With the present RTL, two such writes leave the rx side on the n from before them although CODE_LENGTH reads the new value, against the rule that a write applies to every rx_sof at least 300 ns after it. For example, CODE_LENGTH written to 100, then to 226 and 33 while rx_clk is stopped, leaves the rx side at 100 after rx_clk restarts, and a codeword of 33 symbols never appears on tx. The case stays out of the runs until the design or the specification changes.
+The ten runs above never write CODE_LENGTH while rx_clk is stopped. With the present RTL, two such writes leave the rx side on the n from before them although CODE_LENGTH reads the new value, against the rule that a write applies to every rx_sof at least 300 ns after it. The rx side only notices a change of the toggle from the register file, and two changes while rx_clk is stopped cancel out. For example, CODE_LENGTH written to 100, then to 226 and 33 while rx_clk is stopped, leaves the rx side at 100 after rx_clk restarts, and a codeword of 33 symbols never appears on tx.
+
+The run length_stop holds this case and fails on the present RTL. It sends a codeword of shortened.hex at n = 100, stops rx_clk, writes 226 and 33, reads CODE_LENGTH back, restarts rx_clk and sends a 33-symbol codeword 300 ns after the restart. It prints "record 1: tx_valid low at symbol 0 of 33" and then DECODED one below the expected 2. The run is not in the list that make bench and sign-off use, because a failing listed run would stop CI. It is run by scripts/known_misses.sh, which builds the testbench with the recipe of make bench in build/known_misses and prints one line per run (for example "KNOWN MISS length_stop: FAIL (...)"). The script exits with 1 while a run fails and with 2 when the testbench cannot be built or a run gives no verdict. An rx side that takes the held CODE_LENGTH value once two consecutive rx_clk samples of it agree passes the run, so the run tests the rule and not the testbench.
 
 Every check was seen to fail once. The testbench was rebuilt with one expectation changed at a time (the L_rx offset, the tx_sof position, each counter, both input rules, the throughput limit, the abandonment point, the race expectations, a register value, the MBIST result, the CSN abort, the rst_n edge count, the MISO level, tx_clk, the reset deadline, its own scheduling guards and the watchdog), and the vector files were corrupted (an expected symbol, an expected tx_fail, a drop flag, a record header, a missing file). The checks added for the mutants were treated the same way: one more DISCARDED after the idle resets, a codeword cut in the slot of its n-th symbol taken as complete, a wrong value after the frames of 40 edges, a MISO data window one edge short, 12 erasures in the single-trial rotation, the two ends of the reset sweep exchanged, FAILED expected two higher during the sweep, and the sweep's discards left out of DISCARDED. The DECODED check of the sweep was seen to fail on the select decision without its reset. Each change made its run print BENCH FAIL.

@@ -952,6 +952,49 @@ module gomelo_tb;
     check_counters(1'b1);
   endtask
 
+  // Two CODE_LENGTH writes while rx_clk is stopped
+  task automatic run_length_stop();
+    int first;
+    int count;
+    int longer = -1;
+    int shorter = -1;
+    realtime stop_time;
+
+    load_cases("shortened.hex", first, count);
+    for (int r = first; r < first + count; r++) begin
+      if (record_n[r] == 100 && longer < 0) longer = r;
+      if (record_n[r] == 33 && shorter < 0) shorter = r;
+    end
+    if (longer < 0 || shorter < 0) begin
+      fail("bench: shortened.hex needs records of 100 and 33 symbols");
+      return;
+    end
+    power_up();
+
+    // One codeword at n = 100 with rx_clk running
+    configure(longer);
+    send_record(longer, 100, 1'b1);
+    stop_traffic();
+    wait_drained();
+
+    // An even number of writes, so that the value before them differs from the last one
+    rx_running = 1'b0;
+    stop_time = $realtime;
+    write_register(CODE_LENGTH, 16'd226);
+    write_register(CODE_LENGTH, 16'(record_n[shorter]));
+    expect_register(CODE_LENGTH, 16'(record_n[shorter]), "CODE_LENGTH with rx_clk stopped");
+    rx_running = 1'b1;
+    $display("rx_clk stopped from %0.1f to %0.1f ns, CODE_LENGTH written to 226 and %0d",
+             stop_time, $realtime, record_n[shorter]);
+
+    // The specification counts the 300 ns from the write alone, but the rx side cannot take the new n
+    // without rx_clk, so the codeword also waits 300 ns after the restart.
+    not_before = $realtime + LENGTH_SETTLE;
+    send_record(shorter, record_n[shorter], 1'b1);
+    stop_traffic();
+    check_counters(1'b1);
+  endtask
+
   // Offset of a time from the last rising core_clk edge
   realtime core_reference = 0.0;
 
@@ -1372,6 +1415,7 @@ module gomelo_tb;
       end
       "resets": run_resets();
       "rx_stop": run_rx_stop();
+      "length_stop": run_length_stop();
       "registers": run_registers();
       "mbist": run_mbist();
       default: fail({"unknown test ", test_name});
