@@ -34,15 +34,34 @@ signoff-early: flow-place
 
 ci: model-test schedule signoff-ci flow-place signoff-early check-floorplan
 
-# Full rebuild to GDS, then sign-off and the checks that sign-off does not make
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The chip as signed off: the routed database after the scripted ECO stage
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 
-signoff: flow-final $(FINISHED_GDS)
-	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD)/flow -D fill=$(BUILD)/fill --out $(BUILD)/signoff/gomelo -j $(THREADS)
-	$(MAKE) own-checks
+# Seal ring and density fill, added to the GDS alone
+FILL_KEEPOUT := $(shell awk '/^export CORE_AREA/ {x = $$6; y = $$7} /^export MONITOR_KEEPOUT/ {k = $$4} END {print x - k, y - k, x, y}' flow/config.mk)
+FINISHED_GDS := $(BUILD)/fill/gomelo_chip.gds
 
-# Every own check runs, and the target fails at the end if any of them failed
+$(FINISHED_GDS): $(FLOW_STAMPS)/eco.done scripts/finish_gds.py
+	@mkdir -p $(dir $@)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r scripts/finish_gds.py \
+	  -rd input=$(FINAL_RESULTS)/6_final.gds -rd output=$@ -rd keepout="$(FILL_KEEPOUT)" -rd threads=4
+
+# Full rebuild to GDS, then sign-off and the checks that sign-off does not
+# make. The own checks run whatever sign-off found, and the target fails at the
+# end if either failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv anew.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FINISHED_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD)/flow -D variant=$(ECO_VARIANT) -D fill=$(BUILD)/fill \
+	  --out $(BUILD)/signoff/gomelo-$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Every own check runs on the final database as it stands, and the target fails
+# at the end if any of them failed
 OWN_CHECKS = \
   "scripts/scan_shift.sh $(FINAL_NETLIST)" \
   "scripts/four_state_reset.sh $(FINAL_NETLIST)" \
@@ -51,7 +70,7 @@ OWN_CHECKS = \
   "scripts/known_misses.sh" \
   "openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB)"
 
-own-checks: flow-final
+own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
@@ -59,16 +78,7 @@ own-checks: flow-final
 	done; \
 	for corner in slow fast; do \
 	  echo "== clock report, $$corner corner"; \
-	  ODB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed=$$((failed + 1)); \
+	  ODB=$(FINAL_ODB) SPEF=$(FINAL_RESULTS)/6_final.spef CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks failed: $$failed"; \
 	test $$failed -eq 0
-
-# Seal ring and density fill, added to the GDS alone
-FILL_KEEPOUT := $(shell awk '/^export CORE_AREA/ {x = $$6; y = $$7} /^export MONITOR_KEEPOUT/ {k = $$4} END {print x - k, y - k, x, y}' flow/config.mk)
-FINISHED_GDS := $(BUILD)/fill/gomelo_chip.gds
-
-$(FINISHED_GDS): $(FLOW_STAMPS)/final.done scripts/finish_gds.py
-	@mkdir -p $(dir $@)
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r scripts/finish_gds.py \
-	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$@ -rd keepout="$(FILL_KEEPOUT)" -rd threads=4

@@ -118,7 +118,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.inputs
 # Fill, final reports and GDS
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 	$(ORFS) clean_finish
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # Synthesis census and floorplan size, again, without redoing synthesis
@@ -127,3 +127,6 @@ flow-size: $(FLOW_STAMPS)/synth.done
 
 check-floorplan: $(FLOW_STAMPS)/place.done
 	$(OPENROAD_PYTHON) $(GOMELO_ROOT)/scripts/check_floorplan.py $(FLOW_PLACED_ODB)
+
+# Scripted ECO on the routed database
+include $(GOMELO_ROOT)/flow/eco.mk

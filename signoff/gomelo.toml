@@ -2,16 +2,18 @@ include = "signoff/gomelo.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database checked; while working, -D stage=5_1_grt names an earlier stage, and -D work=build/NAME/flow
-# with -D fill=build/NAME/fill another build folder
+# The database checked. make signoff checks the ECO stage's database (-D variant=eco); while working,
+# -D stage=5_1_grt names an earlier stage, and -D work=build/NAME/flow with -D fill=build/NAME/fill
+# another build folder
 [vars]
 stage = "6_final"
+variant = "base"
 work = "build/flow"
 fill = "build/fill"
 
 [files]
 synth = "$work/results/ihp-sg13g2/gomelo_chip/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/gomelo_chip/base/$stage.odb"
+odb = "$work/results/ihp-sg13g2/gomelo_chip/$variant/$stage.odb"
 gds = "$fill/gomelo_chip.gds"
 
 [[mode]]
