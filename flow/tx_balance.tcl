@@ -18,8 +18,11 @@ foreach pad $tx_pads {
   set core [$block getCoreArea]
   set x [expr {min(max($x, [$core xMin] + 20 * $units), [$core xMax] - 20 * $units)}]
   set y [expr {min(max($y, [$core yMin] + 20 * $units), [$core yMax] - 20 * $units)}]
-  insert_buffer -buffer_cell $tx_delay_cell -net [get_nets -of_objects [get_pins $pad/c2p]] \
+  set delay_cell [insert_buffer -buffer_cell $tx_delay_cell -net [get_nets -of_objects [get_pins $pad/c2p]] \
     -load_pins [get_pins $pad/c2p] -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-    -buffer_name tx_hold_$pad
+    -buffer_name tx_hold_$pad]
+
+  # The setup repair removes buffers it finds unneeded, these among them (R06)
+  set_dont_touch $delay_cell
 }
 puts "tx balance: [llength $tx_pads] delay cells"
