@@ -68,7 +68,7 @@ OWN_CHECKS = \
   "$(PYTHON) scripts/gated_flops.py $(FINAL_NETLIST) --top gomelo_chip" \
   "scripts/power_ratios.sh $(FINAL_ODB)" \
   "scripts/known_misses.sh" \
-  "openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB)"
+  "openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb"
 
 own-checks:
 	@failed=0; \
