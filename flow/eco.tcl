@@ -9,26 +9,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints on the routed tree
 # The flow's constraints are read again, as after the clock tree, so that the
-# port budgets follow this database's tree. They are written out before the
-# session's own exceptions below.
+# port budgets follow this database's tree. The flow repairs fanout to 6 to
+# leave room for the router's antenna diodes. They are in place now, so the
+# kit's limit of 8 applies again, as at sign-off. The constraints are written
+# out before the session's own exceptions below.
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Session exceptions
-# The flow repairs fanout to 6 to leave room for the router's antenna diodes.
-# They are in place now, and sign-off's limit is the kit's 8.
 set_max_fanout 8 [current_design]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Extracted parasitics by corner
 log_cmd read_spef -corner slow $::env(ECO_SPEF_SLOW)
 log_cmd read_spef -corner fast $::env(ECO_SPEF_FAST)
 
+# Session exceptions
 # In shift mode the tester drives the three clock pads with one clock, so every
 # crossing is a hold path there. The flow's constraints set the crossings free
 # for hold, which is right in func and mbist, so we take those exceptions back
-# out here. The written SDC is still the flow's own.
+# out here, in this session only.
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk spi_clk}]
 unset_path_exceptions -hold -from [get_clocks {rx_clk spi_clk}] -to [get_clocks core_clk]
 
