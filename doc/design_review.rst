@@ -27,7 +27,7 @@ First review
      - serious
      - Memory root gate enabled a cycle ahead by any stage's request, a leaf gate per macro, capture registers below the same gate.
      - bench runs workload and idle (idle-to-burst and burst-to-idle); gate-level runs of sign-off
-     - passed on RTL (idle, workload, mbist runs) and on the synthesized and routed netlists of R05 (sign-off gatesim, every bench run from three random starts and from all ones)
+     - passed on RTL (idle, workload, mbist runs) and on the synthesized and routed netlists of R05 and R07 (sign-off gatesim, every bench run from three random starts and from all ones)
    * - DR-3
      - SPI reset synchronizer on a clock that stops between frames: the first frame after rst_n loses two bits.
      - serious
@@ -63,7 +63,7 @@ First review
      - serious
      - MBIST holds the datapath reset; wrappers hold A_MEN low around A_BIST_EN changes; rx waits for rx_sof.
      - bench run mbist (entered during traffic, assertion on the macro rule, decode after exit); gate-level runs of sign-off
-     - passed on RTL (mbist run) and on the routed netlist of R05 (sign-off gatesim, MBIST over SPI included)
+     - passed on RTL (mbist run) and on the routed netlists of R05 and R07 (sign-off gatesim, MBIST over SPI included)
    * - DR-9
      - 52% of the core on a netlist without scan leaves the placed design at 67-71% of the free area, 78% in the trial field.
      - serious
@@ -75,13 +75,13 @@ First review
      - serious
      - Die sized from pad rows plus about 40 um of fillers per row.
      - DRC of the pad ring in the first full run
-     - pads spread with an I/O filler on both sides of every pad; DRC result in the R05 sign-off record
+     - passed: every pad has an I/O filler on both sides, and sign-off DRC of R05 and R07 is clean. The 838 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted
    * - DR-11
      - Macro clock-to-output and hold taken from the smallest table entries.
      - minor
      - 5.22 ns read and about 1.0 ns slow-corner hold; two delay cells per address net in the channel budget.
      - placed timing report of the macro read and hold paths; sign-off timing
-     - passed at global route (R03) and in sign-off timing of R05: no macro read or macro-input hold path among the misses at any corner. One slew miss on a macro address pin (0.84 ns against 0.60) is repaired in the flow from R06 on
+     - passed at global route (R03) and in sign-off timing of R05 and R07: no macro read or macro-input hold path among the misses at any corner. Slew on SRAM input pins remains in R07 (five BIST pins, 1.03 ns against 0.60), listed in signoff/pending
 
 Second review
 -------------
@@ -131,4 +131,4 @@ Second review
      - serious
      - The leaf gate stays open one cycle after each read, with A_MEN low in that cycle unless there is a new access.
      - bench runs workload and mbist; gate-level runs of sign-off
-     - passed on RTL (workload, mbist runs) and on the routed netlist of R05 (sign-off gatesim)
+     - passed on RTL (workload, mbist runs) and on the routed netlists of R05 and R07 (sign-off gatesim)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off). Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07). Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +71,32 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 0
      - 0 router markers
      - 57% after the tree and repair
-     - current database
+     - first full sign-off run (R05 sign-off record)
+   * - R06
+     - f875d84
+     - make signoff from synthesis, GDS by hand
+     - 40,870
+     - +0.404 (sign-off)
+     - 0.00
+     - -0.116 (tx outputs, fast corner, sign-off)
+     - 0
+     - 0 router markers; DRC and LVS not run (no GDS)
+     - 58.4%
+     - flow fixes of the R05 sign-off hold (R06 record)
+   * - R07
+     - c63a4ba
+     - R06 after the ECO stage, make signoff
+     - 40,949
+     - +0.404 (sign-off)
+     - 0.00
+     - -0.006 (2 tx outputs, fast corner, sign-off)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 58.4%
+     - current database (R07 record)
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c6e7bca, the last commit that changed rtl/. R05 and R06 are built from it, and the floorplan is fixed by its synthesized netlist (R06 synthesis: 36,202 standard cells, of them 28,855 logic cells and 4,820 flops). The die is 1,831 x 2,196 um. The core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 um wide and 1,455.30 um tall (aspect 1.33), and the scan-mapped cells fill 51.96% of it. A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason. The first such candidate is the CODE_LENGTH handshake, whose fault the directed run length_stop shows (signoff/pending).
+The RTL is frozen at commit c6e7bca, the last commit that changed rtl/. R05, R06 and R07 are built from it, and the floorplan is fixed by its synthesized netlist (R06 synthesis: 36,202 standard cells, of them 28,855 logic cells and 4,820 flops). The die is 1,831 x 2,196 um. The core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 um wide and 1,455.30 um tall (aspect 1.33), and the scan-mapped cells fill 51.96% of it. A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason. The first such candidate is the CODE_LENGTH handshake, whose fault the directed run length_stop shows (signoff/pending).
