@@ -4,7 +4,7 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ![Layout of run R07 with seal ring and fill](runs/r07_layout.png)
 
-**Status: not signed off.** The last full run of `make signoff` (R07: R06's routed database after the scripted ECO stage) ends in SIGNOFF FAIL, with 27 of 29 judged checks passed, DRC and LVS among them. The two that fail are 6 ps of hold on two tx outputs at the fast corner, and slew and capacitance on six SRAM pins. With their pending rows, written after the run, the same results read SIGNOFF OPEN. The one-trial power ratio misses its target and a CODE_LENGTH fault found by a testbench probe is open. signoff/pending lists every miss with its figure, and runs/r07_signoff.rst has the run.
+**Status: not signed off.** The last full run of `make signoff` (R07: R06's routed database after the scripted ECO stage) ends in SIGNOFF FAIL, with 27 of 29 judged checks passed, DRC and LVS among them. The two that fail are 6 ps of hold on two tx outputs at the fast corner, and slew and capacitance on six SRAM pins. Both now have pending rows with their figures, written after the run. The one-trial power ratio misses its target and a CODE_LENGTH fault found by a testbench probe is open. signoff/pending lists every miss with its figure, and runs/r07_signoff.rst has the run.
 
 ## RTL freeze
 
