@@ -78,6 +78,27 @@ Sign-off
      - +2.396 / +4.451 / +5.637
      - +0.119 / +0.074 / -0.006
 
+The worst register paths behind these figures (the slack table also counts port, gating and recovery checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup path
+     - Worst hold path
+   * - func and mbist, slow
+     - +0.404 ns, trial 2 key equation, select_high_lambda[0] to a correction register of g_polynomial[15]
+     - +0.119 ns, u_mbist.bist_address[4] to recv_bank2 A_BIST_ADDR[4]
+   * - func and mbist, typical
+     - +3.140 ns, u_spi.request_address[5] to u_registers.code_length[0]
+     - +0.074 ns, u_mbist.bist_address[2] to recv_bank5 A_BIST_ADDR[2]
+   * - func and mbist, fast
+     - +3.611 ns, trial 0 key equation window[5][3] to scan_lockup_0_0
+     - +0.048 ns, recv_bank0 data_q[1] to its A_DIN[1]; -0.006 ns on the tx_fail output
+   * - shift, slow / typical / fast
+     - +3.893 / +5.281 / +6.048 ns, rst_n to u_registers.response_data[0]
+     - as in func, and -0.006 ns on the tx_fail output at fast
+
 The static drop is 4.6 mV (0.39%) on VDD, fed only at the pads, against 1.6%. Total power at typical is 75.2 mW on the sign-off workload. The clock-pin slew is 134 ps at typical (limit 150), and the port registers lie within 1.13 ns of their mean. The layout holds 40,949 placed cells, 58.4% of the core. The two failing checks had no pending rows when the run started, so the verdict is FAIL. The rows written since (signoff/pending) carry the figures, and the same results would read OPEN.
 
 Remaining misses
