@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # the rx_clk port registers of the west and east edges on one net, the branch
 # to the tx_clk pad and the leaves of error_bank0 (R08: up to 223 ps at the
 # clock pins at the typical corner, against sign-off's 150). A tree buffer
-# with a load pin above 0.2 ns of slew at the slow corner becomes
+# with a load pin above 0.18 ns of slew at the slow corner becomes
 # sg13g2_buf_8. The slew is taken at the loads, since on a long wire the
 # driver's own output slew stays low.
 set upsized 0
@@ -30,12 +30,56 @@ foreach inst [[ord::get_db_block] getInsts] {
       set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
     }
   }
-  if {$worst > 0.2} {
+  if {$worst > 0.18} {
     replace_cell [get_cells [$inst getName]] sg13g2_buf_8
     incr upsized
   }
 }
 puts "clock buffers upsized: $upsized"
+estimate_parasitics -placement
+
+# Loads still above 0.2 ns behind an sg13g2_buf_8 lie far from it (R09: three
+# rx_clk gates 530 um away, 182 ps at typical), so the wire gets a repeater
+# halfway. Nets that feed anything but clock pins, such as the tx_clk branch
+# that tx_balance.tcl has matched to the tx data, are left alone.
+set repeaters 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clk* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set worst 0.0
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set clock_pins_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set clock_pins_only 0
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend pins $pin
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$clock_pins_only || $worst <= 0.2} {
+    continue
+  }
+  lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+  set count [llength $pins]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {($sum_x / $count + $driver_x) / 2.0 / $units}] [expr {($sum_y / $count + $driver_y) / 2.0 / $units}]]
+  puts [format "clock net %s: %d loads at %.3f ns, repeater at (%.0f, %.0f)" [$net getName] $count $worst {*}$location]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+    -location $location -buffer_name clkrep_$repeaters -net_name clkrep_net_$repeaters
+  incr repeaters
+}
+puts "clock repeaters: $repeaters"
 estimate_parasitics -placement
 
 repair_timing_helper

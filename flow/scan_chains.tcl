@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set ::scan_tie_masters {sg13g2_tiehi sg13g2_tielo}
 set ::scan_clock_roots [dict create]
+set ::scan_gate_depths [dict create]
 
 # Core-side pin of the pad on a port
 proc pad_pin {block port pin} {
@@ -49,6 +50,27 @@ proc clock_root {net} {
   }
   dict set ::scan_clock_roots $name $root
   return $root
+}
+
+# Clock gates between a clock net and its port. In shift mode each gate level
+# adds about 0.7 ns of latency at the slow corner, and the port registers must
+# lie within 1.2 ns of their mean, so chain ends sit at most one level above
+# the usual depth of their clock.
+proc gate_depth {net} {
+  set name [$net getName]
+  if {[dict exists $::scan_gate_depths $name]} {
+    return [dict get $::scan_gate_depths $name]
+  }
+  set inst [[driver $net] getInst]
+  if {[$inst findITerm p2c] ne "NULL"} {
+    set depth 0
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    set depth [expr {[gate_depth [[$inst findITerm CLK] getNet]] + 1}]
+  } else {
+    set depth [gate_depth [[$inst findITerm A] getNet]]
+  }
+  dict set ::scan_gate_depths $name $depth
+  return $depth
 }
 
 proc tied {iterm} {
@@ -143,6 +165,21 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 
+set depth_counts [dict create]
+foreach flop $flops {
+  lassign $flop inst x y root
+  set depth [gate_depth [[$inst findITerm CLK] getNet]]
+  dict set flop_depths [$inst getName] $depth
+  dict incr depth_counts "$root $depth"
+}
+set usual_depths [dict create]
+dict for {key count} $depth_counts {
+  lassign $key root depth
+  if {![dict exists $usual_depths $root] || $count > [dict get $depth_counts "$root [dict get $usual_depths $root]"]} {
+    dict set usual_depths $root $depth
+  }
+}
+
 # A synchronizer's first stage must feed its second stage and nothing else, so
 # it is stitched right before that stage, whose scan input it then shares with
 # the data input. The first stages leave the list here and come back with their
@@ -225,24 +262,52 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set route [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 
-  # The chain ends on the flop nearest its scan_out pad that may end a chain
-  # and shares the last flop's clock
+  # A first flop too shallow in its clock's tree gives way to the nearest
+  # flop of that clock at the usual depth
+  set first_root [lindex $route 0 3]
+  set usual [dict get $usual_depths $first_root]
+  if {[dict get $flop_depths [[lindex $route 0 0] getName]] < $usual - 1} {
+    set pad_box [[[pad_pin $block "scan_in\[$chain\]" p2c] getInst] getBBox]
+    set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set pad_y [$pad_box yMax]
+    set best ""
+    set best_distance 0
+    set index 0
+    foreach flop $route {
+      lassign $flop inst x y root
+      set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+      if {$root eq $first_root && [dict get $flop_depths [$inst getName]] == $usual
+          && ($best eq "" || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best ne ""} {
+      set route [linsert [lreplace $route $best $best] 0 [lindex $route $best]]
+    }
+  }
+
+  # The chain ends on the flop nearest its scan_out pad that may end a chain,
+  # shares the last flop's clock and, where one can, is deep enough in its tree
   set pad_box [[[pad_pin $block "scan_out\[$chain\]" c2p] getInst] getBBox]
   set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
   set pad_y [$pad_box yMax]
   set last_root [lindex $route end 3]
+  set usual [dict get $usual_depths $last_root]
   set candidates {}
   set index 0
   foreach flop $route {
     lassign $flop inst x y root
     if {$root eq $last_root} {
-      lappend candidates [list [expr {abs($x - $pad_x) + abs($y - $pad_y)}] $index]
+      set off_depth [expr {[dict get $flop_depths [$inst getName]] < $usual - 1}]
+      lappend candidates [list $off_depth [expr {abs($x - $pad_x) + abs($y - $pad_y)}] $index]
     }
     incr index
   }
   set best ""
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    set index [lindex $candidate 1]
+  foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {
+    set index [lindex $candidate 2]
     if {[may_end_chain [lindex $route $index 0] $last_root]} {
       set best $index
       break
