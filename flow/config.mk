@@ -11,6 +11,7 @@ MACROS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # Sources
 export VERILOG_FILES = $(GOMELO_RTL)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(GOMELO_ROOT)/flow/synth_memories.tcl
 export SDC_FILE = $(GOMELO_ROOT)/flow/gomelo_flow.sdc
 
 # Libraries: the SRAMs' fast view is characterized at -55 C, the cells' at -40 C

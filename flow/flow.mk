@@ -23,6 +23,7 @@ OPENROAD_PYTHON := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -
 # Stage inputs
 SYNTH_INPUTS := $(FLOW_RTL) \
   $(GOMELO_ROOT)/flow/config.mk \
+  $(GOMELO_ROOT)/flow/synth_memories.tcl \
   $(GOMELO_ROOT)/flow/gomelo_flow.sdc \
   $(addprefix $(GOMELO_ROOT)/constraints/, clocks_func.sdc board.sdc interfaces.sdc crossings.sdc)
 FLOORPLAN_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, \
