@@ -184,7 +184,11 @@ foreach inst [$block getInsts] {
 puts "ECO macro input buffers: $macro_buffers"
 
 # Setup at the slow corner, then hold, which is worst at the fast corner
-# except on the crossings, which the tree's latency makes worst at the slow one
+# except on the crossings, which the tree's latency makes worst at the slow one.
+# A resized or swapped cell's nets fall back to placement estimates, which read
+# up to 0.12 ns optimistic at slow once rerouted (R10: +0.05 ns here, -0.065 ns
+# at sign-off), so setup is repaired to a margin of 0.15 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_timing_helper -setup
 repair_timing_helper -hold
 
