@@ -10,6 +10,38 @@ source $::env(GOMELO_ROOT)/flow/tx_balance.tcl
 source $::env(GOMELO_ROOT)/flow/clock_fanout.tcl
 estimate_parasitics -placement
 
+# Clock gates on long wires
+# The kit's only gate cell, sg13g2_slgcp_1, is weak, and the tree builder puts
+# the subtree's first buffer at its sinks, away from the gate (R10: the
+# recv_bank4 leaf gate drove 133 fF at 0.84 ns of slew at slow, so that its
+# registers were clocked 5.2 ns after the pad and two paths of them missed).
+# A gate whose output is above 0.25 ns with placement parasitics gets an
+# sg13g2_buf_8 beside it. On R10's tree database that took 5 gates from
+# 0.30 to 0.48 ns to below 0.25 ns and clocked recv_bank4 0.48 ns earlier.
+set gate_buffers 0
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [[$gated getNet] isDoNotTouch]
+      || [get_property [get_pins [$inst getName]/GCLK] slew_max_rise] <= 0.25} {
+    continue
+  }
+  set net [$gated getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$gated getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name clkgate_$gate_buffers -net_name clkgate_net_$gate_buffers
+  incr gate_buffers
+}
+puts "clock gate buffers: $gate_buffers"
+estimate_parasitics -placement
+
 # Clock buffers on long wires
 # A tree of sg13g2_buf_4 leaves a few nets that a small buffer cannot drive:
 # the rx_clk port registers of the west and east edges on one net, the branch
@@ -72,7 +104,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
   set count [llength $pins]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {($sum_x / $count + $driver_x) / 2.0 / $units}] [expr {($sum_y / $count + $driver_y) / 2.0 / $units}]]
   puts [format "clock net %s: %d loads at %.3f ns, repeater at (%.0f, %.0f)" [$net getName] $count $worst {*}$location]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \

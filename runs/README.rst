@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08). P1 to P3 are power attempts judged at the tree stage. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11). P1 to P3 are power attempts judged at the tree stage. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,17 @@ Each flow run that decided something has a record here, and each full sign-off r
      - not run
      - as R08
      - the tree-stage fixes of R08's misses hold through global routing (R08 record)
+   * - R10
+     - 7dd5625
+     - make signoff from a clean checkout, GDS, sign-off, own checks, views
+     - 40,058
+     - -0.029 (sign-off, slow)
+     - -0.029
+     - -0.031 (sign-off, slow, one scan hop)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 57.0% as placed
+     - clocks, grid, ir and crossings pass; SIGNOFF FAIL on slack, rtl open (R10 record)
 
 
 RTL freeze
