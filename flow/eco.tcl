@@ -183,6 +183,39 @@ foreach inst [$block getInsts] {
 }
 puts "ECO macro input buffers: $macro_buffers"
 
+# Long wires behind small drivers
+# For the same reason a small gate on a long wire can leave its loads above the
+# cells' limit of 2.5 ns at slow once routed (R11: an sg13g2_nand3_1 470 um
+# from its three loads, 2.66 ns). A net whose worst load is above 2.0 ns gets
+# an sg13g2_buf_4 beside its driver, which then drives the wire.
+set wire_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set source ""
+  set pins {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend pins $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$source eq "" || $worst <= 2.0 || [llength [$net getBTerms]]
+      || [[[$source getInst] getMaster] isBlock] || [[$source getInst] findITerm p2c] ne "NULL"} {
+    continue
+  }
+  lassign [$source getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name wire_slew
+  incr wire_buffers
+}
+puts "ECO long wire buffers: $wire_buffers"
+
 # Setup at the slow corner, then hold, which is worst at the fast corner
 # except on the crossings, which the tree's latency makes worst at the slow one.
 # A resized or swapped cell's nets fall back to placement estimates, which read

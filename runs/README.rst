@@ -160,6 +160,17 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 0 router markers, DRC and LVS clean
      - 57.0% as placed
      - clocks, grid, ir and crossings pass; SIGNOFF FAIL on slack, rtl open (R10 record)
+   * - R11
+     - 7835968, ECO from 201f5b6
+     - make signoff from a clean checkout, GDS, sign-off, own checks, views
+     - 41,277
+     - +0.158 (sign-off)
+     - 0.00
+     - +0.031 (sign-off, typical); tx outputs +0.212 at fast
+     - 0
+     - 0 router markers, DRC clean; sign-off finds one Metal2 short, which fails routing and LVS
+     - 57.6% as placed
+     - slack and rtl pass; SIGNOFF FAIL on electrical (one net), routing and lvs (one short) (R11 record)
 
 
 RTL freeze

@@ -2,34 +2,35 @@
 
 Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(255,239) outer code of satellite receivers, in IHP SG13G2. Symbols arrive from the demodulator FPGA at up to 100 Msym/s with a 3-bit reliability each. Three trial decoders erase 0, 6 and 12 of the least reliable positions and decode errors and erasures at once, and the trial whose corrections carry the lowest reliability sum wins. The corrected codewords leave at a constant latency on the transmit port. The core runs at 133 MHz with eight SRAMs in a 64-pad ring.
 
-![Layout of run R08 with seal ring and fill](runs/r08_layout.png)
+![Layout of run R11 with seal ring and fill](runs/r11_layout.png)
 
-**Status: not signed off.** Release 1.0 is the database of run R08, the closing `make signoff` from a clean checkout (build inputs of commit e3bdd5e, ECO stage and pending list of commit 1ce9d65). It ends in SIGNOFF FAIL with 24 checks passed, DRC, LVS, slack at every corner and mode, electrical and gate-level simulation among them. Five fail: rtl (886 trial-decoder registers that the check cannot match to the RTL, cause not found), crossings (one entry named the CODE_LENGTH acknowledge wrongly), grid and ir (the supply pins of the 11 tx delay cells were never tied, so the drop analysis could not run), and clocks (15 clock pins over 150 ps at typical, one shift-mode port register 1.365 ns from the mean at slow). The crossings entry is corrected and passes on R08's database, and the flow now ties the delay cells and splits long clock leaves, but those fixes have not been through a full run. The one-trial power ratio misses its target after three attempts. signoff/pending lists every miss with its figure, and runs/r08_signoff.rst has the run. doc/release_1.0.rst is the release note.
+**Status: not signed off.** The latest closing run is R11, `make signoff` from a clean checkout (build inputs of commit 7835968, ECO stage of 201f5b6). It ends in SIGNOFF FAIL with 26 checks passed, slack at every mode and corner, rtl, clocks, crossings, grid, ir, DRC and gate-level simulation among them. Three fail: electrical (one net, 4 load pins at 2.66 ns of slew at slow against 2.507) and routing and lvs (one short on Metal2 between a hold buffer's output and the spi_sck clock net, cause not found). The one-trial power ratio misses its target after three attempts. signoff/pending lists every miss with its figure, and runs/r11_signoff.rst has the run. Release 1.0 (doc/release_1.0.rst) is still the database of R08.
 
 ## RTL freeze and changes after it
 
-The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 x 1,455.30 um (4:3, taller than wide). A later RTL change needs a reason from a report, a review or a failing test. Two came after the freeze: CODE_LENGTH is offered to the rx side with an acknowledge (3acc6ca, because the directed run length_stop lost writes made while rx_clk was stopped), and the sorter, the output skid buffer and the tx release stamps are gated by their writes (145a20f, from R07's power breakdown). Both were reviewed (doc/design_review.rst), and mutants and coverage were run again on them (doc/verification.rst).
+The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 x 1,455.30 um (4:3, taller than wide). A later RTL change needs a reason from a report, a review or a failing test. Two came after the freeze: CODE_LENGTH is offered to the rx side with an acknowledge (3acc6ca, because the directed run length_stop lost writes made while rx_clk was stopped), and the sorter, the output skid buffer and the tx release stamps are gated by their writes (145a20f, from R07's power breakdown). Both were reviewed (doc/design_review.rst), and mutants and coverage were run again on them (doc/verification.rst). The synthesis script changed once after the freeze without an RTL change (8742e39): arrays are mapped to one register per element and the key equation flops are kept apart, so that sign-off's rtl check can pair every register with the RTL (runs/r10_signoff.rst).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.138 ns (func and mbist), +2.840 ns (shift) | R08 sign-off |
-| Hold at every corner | slack >= 0 | +0.039 ns worst (fast); tx outputs +0.075 ns at fast against the forwarded clock, +2.95 ns of setup at slow | R08 sign-off |
-| Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R08 sign-off |
-| Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R08 sign-off |
-| Gate-level simulation, MBIST over SPI included | every bench run passes | all twelve runs pass on the synthesized and final netlists from three random starts and all ones | R08 sign-off |
-| Flops behind clock gates | >= 85% | 92.3% of 4,652 flops (final netlist) | R08, scripts/gated_flops.py |
-| Idle power / full load | <= 15% | 10.4% (3.06 of 29.52 mW, typical, extracted) | R08, scripts/power_ratios.sh |
-| One-trial power / full load, any one trial | <= 50% | 60.7% (trial 0), 64.6% (trial 2 with 12 erasures): missed, see signoff/pending | R08, scripts/power_ratios.sh |
-| No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R08, scripts/power_ratios.sh |
-| Static IR drop per rail, fed at the pads | <= 1.6% at full load | not measured in R08 (tx delay cells off the grid); 0.378% on VDD and 0.295% on VSS on R08's database with those 22 pins tied | R08 sign-off, re-run of grid and ir |
-| Core outline | 4:3, taller than wide, 52% | 1,090.56 x 1,455.30 um, 51.46% (scan-mapped netlist), 56.6% as placed | R08, scripts/check_floorplan.py |
-| Die area (goal at freeze) | <= 4,021,000 um2 | 4,020,876 um2 | R08 sign-off |
-| Placed cells | about 30,000 | 27,702 logic cells; 40,042 placed with clock tree, repair buffers and diodes | R08 sign-off |
-| Scan | 4 chains, equal within one flop, 25 MHz | 1,161 flops each; shift simulation passes every chain of the final netlist (run by hand, see the R08 record) | R08, scripts/scan_shift.sh |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | R08 sign-off, scripts/check_floorplan.py |
-| DRC, LVS | clean | DRC clean (838 markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted), LVS clean | R08 sign-off |
+| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.158 ns (func and mbist), +3.821 ns (shift) | R11 sign-off |
+| Hold at every corner | slack >= 0 | +0.031 ns worst (typical); tx outputs +0.212 ns at fast against the forwarded clock | R11 sign-off |
+| Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R11 sign-off |
+| Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R11 sign-off |
+| Gate-level simulation, MBIST over SPI included | every bench run passes | every run passes on the synthesized and final netlists from three random starts and all ones | R11 sign-off |
+| Flops behind clock gates | >= 85% | 92.4% of 4,668 flops (final netlist) | R11, scripts/gated_flops.py |
+| Idle power / full load | <= 15% | 11.3% (3.47 of 30.62 mW, typical, extracted) | R11, scripts/power_ratios.sh |
+| One-trial power / full load, any one trial | <= 50% | 60.5% (trial 0), 64.6% (trial 2 with 12 erasures): missed, see signoff/pending | R11, scripts/power_ratios.sh |
+| No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R11, scripts/power_ratios.sh |
+| Static IR drop per rail, fed at the pads | <= 1.6% at full load | 0.309% on VDD, 0.300% on VSS | R11 sign-off |
+| Core outline | 4:3, taller than wide, 52% | 1,090.56 x 1,455.30 um, 52.13% (scan-mapped netlist), 57.3% as placed | R11, scripts/check_floorplan.py |
+| Die area (goal at freeze) | <= 4,021,000 um2 | 4,020,876 um2 | R11 sign-off |
+| Placed cells | about 30,000 | 36,384 synthesized cells; 41,277 placed with clock tree, repair buffers and diodes | R11 sign-off |
+| Scan | 4 chains, equal within one flop, 25 MHz | 1,164 flops each; shift simulation passes every chain of the final netlist | R11, scripts/scan_shift.sh |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | R11 sign-off, scripts/check_floorplan.py |
+| DRC, LVS | clean | DRC clean (markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted); LVS fails on one Metal2 short, see signoff/pending | R11 sign-off |
+| Electrical | slew, capacitance, fanout within limits | one net over slew at slow (2.66 ns against 2.507), see signoff/pending | R11 sign-off |
 
 ## Layout of the repository
 
@@ -62,6 +63,6 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, and the clock report |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
-CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit e3bdd5e with an empty HOME, its own install step included, it passed in 1,037 s while R08 was running on the same machine.
+CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit c888551 with an empty HOME, its own install step included, it passed in 1,091 s while R11 was running on the same machine.
 
 build/ is a link to a cache folder on the build machine and is never committed; a clean checkout builds everything from the committed files.
