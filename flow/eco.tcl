@@ -324,7 +324,10 @@ proc wire_ops {wire} {
 }
 
 proc set_wire_type {wire type} {
-  set ops [wire_ops $wire]
+  encode_wire $wire [wire_ops $wire] $type
+}
+
+proc encode_wire {wire ops type} {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set junctions [dict create]
@@ -386,9 +389,32 @@ if {![design_is_routed]} {
 }
 
 # Rerouted nets
+# A held wire goes back exactly as it was read, now as ROUTED. The router is
+# checked against the held geometry; should it write a held net back in any
+# other form, the database would hold shapes that the router never checked
+# (R11 had one Metal2 short against a held clock wire that the router did not
+# report), so any such net is counted and its original wire restored.
+set held_changed 0
 foreach net $fixed_nets {
-  set_wire_type [$net getWire] ROUTED
+  set name [$net getName]
+  set original [dict get $wires $name]
+  if {[net_pins $net] ne [dict get $connections $name]} {
+    # antenna repair gave it a diode: the router's wire is the one that joins it
+    puts "ECO held net given new pins during routing, kept as routed: $name"
+    set_wire_type [$net getWire] ROUTED
+    continue
+  }
+  if {[net_wire $net] ne $original} {
+    incr held_changed
+    puts "ECO held net written back changed by the router: $name"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
+  encode_wire $wire $original ROUTED
 }
+puts "ECO held nets changed by the router and restored: $held_changed"
 set rerouted 0
 set untouched_rerouted 0
 foreach net [$block getNets] {
