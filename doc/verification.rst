@@ -115,6 +115,8 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and a m
 
 We read each of the nine survivors of the present draw against the RTL and the specification. None of them changes what the ports can show in functional use, so no run was added for them. Four hold a clock gate open, and the testbench cannot see power. Mutant 103 only lengthens the key equation. We counted it with a probe in a copy of the RTL, which is not part of the testbench.
 
+In the sign-off run of R12 (runs/r12_signoff.rst), on the same RTL and the same draw, mutant 91 was caught too: 27 of the 30 and 15 of the 20 (75%), with the other eight survivors as in the table. Why mutant 91 is caught there and not in the earlier run was not looked into.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 35 55

@@ -2,9 +2,9 @@
 
 Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(255,239) outer code of satellite receivers, in IHP SG13G2. Symbols arrive from the demodulator FPGA at up to 100 Msym/s with a 3-bit reliability each. Three trial decoders erase 0, 6 and 12 of the least reliable positions and decode errors and erasures at once, and the trial whose corrections carry the lowest reliability sum wins. The corrected codewords leave at a constant latency on the transmit port. The core runs at 133 MHz with eight SRAMs in a 64-pad ring.
 
-![Layout of run R11 with seal ring and fill](runs/r11_layout.png)
+![Layout of run R12 with seal ring and fill](runs/r12_layout.png)
 
-**Status: not signed off.** The latest closing run is R11, `make signoff` from a clean checkout (build inputs of commit 7835968, ECO stage of 201f5b6). It ends in SIGNOFF FAIL with 26 checks passed, slack at every mode and corner, rtl, clocks, crossings, grid, ir, DRC and gate-level simulation among them. Three fail: electrical (one net, 4 load pins at 2.66 ns of slew at slow against 2.507) and routing and lvs (one short on Metal2 between a hold buffer's output and the spi_sck clock net, cause not found). The one-trial power ratio misses its target after three attempts. signoff/pending lists every miss with its figure, and runs/r11_signoff.rst has the run. Release 1.0 (doc/release_1.0.rst) is still the database of R08.
+**Status: signed off by the project's sign-off; one own target missed.** The latest closing run is R12, `make signoff` from a clean checkout of commit 6f05667 with an empty build folder. Sign-off gives SIGNOFF PASS with all 29 of its checks passed, slack at every mode and corner, DRC, LVS, electrical, clocks, IR and gate-level simulation among them. Of the project's own checks, one fails: the one-trial power ratio, 0.603 with trial 0 alone and 0.644 with trial 2 alone at 12 erasures against 0.50, after three attempts; signoff/pending lists it with its figures, and make signoff ends with a failure for it. runs/r12_signoff.rst has the run. Release 1.0 (doc/release_1.0.rst) is the database of R08, which was not signed off; no release has been cut from R12.
 
 ## RTL freeze and changes after it
 
@@ -14,23 +14,23 @@ The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core r
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.158 ns (func and mbist), +3.821 ns (shift) | R11 sign-off |
-| Hold at every corner | slack >= 0 | +0.031 ns worst (typical); tx outputs +0.212 ns at fast against the forwarded clock | R11 sign-off |
-| Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R11 sign-off |
-| Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R11 sign-off |
-| Gate-level simulation, MBIST over SPI included | every bench run passes | every run passes on the synthesized and final netlists from three random starts and all ones | R11 sign-off |
-| Flops behind clock gates | >= 85% | 92.4% of 4,668 flops (final netlist) | R11, scripts/gated_flops.py |
-| Idle power / full load | <= 15% | 11.3% (3.47 of 30.62 mW, typical, extracted) | R11, scripts/power_ratios.sh |
-| One-trial power / full load, any one trial | <= 50% | 60.5% (trial 0), 64.6% (trial 2 with 12 erasures): missed, see signoff/pending | R11, scripts/power_ratios.sh |
-| No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R11, scripts/power_ratios.sh |
-| Static IR drop per rail, fed at the pads | <= 1.6% at full load | 0.309% on VDD, 0.300% on VSS | R11 sign-off |
-| Core outline | 4:3, taller than wide, 52% | 1,090.56 x 1,455.30 um, 52.13% (scan-mapped netlist), 57.3% as placed | R11, scripts/check_floorplan.py |
-| Die area (goal at freeze) | <= 4,021,000 um2 | 4,020,876 um2 | R11 sign-off |
-| Placed cells | about 30,000 | 36,384 synthesized cells; 41,277 placed with clock tree, repair buffers and diodes | R11 sign-off |
-| Scan | 4 chains, equal within one flop, 25 MHz | 1,164 flops each; shift simulation passes every chain of the final netlist | R11, scripts/scan_shift.sh |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | R11 sign-off, scripts/check_floorplan.py |
-| DRC, LVS | clean | DRC clean (markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted); LVS fails on one Metal2 short, see signoff/pending | R11 sign-off |
-| Electrical | slew, capacitance, fanout within limits | one net over slew at slow (2.66 ns against 2.507), see signoff/pending | R11 sign-off |
+| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.235 ns (func and mbist), +3.205 ns (shift) | R12 sign-off |
+| Hold at every corner | slack >= 0 | +0.051 ns worst (fast); tx outputs +0.208 ns at fast against the forwarded clock | R12 sign-off |
+| Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R12 sign-off |
+| Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R12 sign-off |
+| Gate-level simulation, MBIST over SPI included | every bench run passes | every run passes on the synthesized and final netlists from three random starts and all ones | R12 sign-off |
+| Flops behind clock gates | >= 85% | 92.4% of 4,668 flops (final netlist) | R12, scripts/gated_flops.py |
+| Idle power / full load | <= 15% | 11.3% (3.45 of 30.47 mW, typical, extracted) | R12, scripts/power_ratios.sh |
+| One-trial power / full load, any one trial | <= 50% | 60.3% (trial 0), 64.4% (trial 2 with 12 erasures): missed, see signoff/pending | R12, scripts/power_ratios.sh |
+| No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R12, scripts/power_ratios.sh |
+| Static IR drop per rail, fed at the pads | <= 1.6% at full load | 0.30% on VDD, 0.30% on VSS | R12 sign-off |
+| Core outline | 4:3, taller than wide, 52% | 1,090.56 x 1,455.30 um, 52.13% (scan-mapped netlist), 57.1% as placed | R12, scripts/check_floorplan.py |
+| Die area (goal at freeze) | <= 4,021,000 um2 | 4,020,876 um2 | R12 sign-off |
+| Placed cells | about 30,000 | 36,384 synthesized cells; 41,124 placed with clock tree, repair buffers and diodes | R12 sign-off |
+| Scan | 4 chains, equal within one flop, 25 MHz | 1,164 flops each; shift simulation passes every chain of the final netlist | R12, scripts/scan_shift.sh |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | R12 sign-off, scripts/check_floorplan.py |
+| DRC, LVS | clean | both clean (markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted) | R12 sign-off |
+| Electrical | slew, capacitance, fanout within limits | no pin over its limit at any corner; sign-off holds the 17 listed pad pins that face the board to their delay tables' range and does not judge their slew | R12 sign-off |
 
 ## Layout of the repository
 
@@ -63,6 +63,6 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, and the clock report |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
-CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit c888551 with an empty HOME, its own install step included, it passed in 1,091 s while R11 was running on the same machine.
+CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 478644e, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 606 s with THREADS=6 while R12 was running on the same machine.
 
 build/ is a link to a cache folder on the build machine and is never committed; a clean checkout builds everything from the committed files.
