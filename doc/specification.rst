@@ -168,7 +168,7 @@ Clocks, resets and modes
 
 The three pad clocks are asynchronous in func and mbist. Single signals cross through two-flop synchronizers behind the wrapper sync_2ff, the links through Gray-pointer FIFOs, and the SPI front end talks to the register file by a toggle handshake with held data. Every crossing is bounded by set_max_delay of at most one core period. In shift mode the tester drives the three clock pads with one 25 MHz clock, so the three are timed together.
 
-tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads, so the two pads' delays cancel to first order and the board sees data and clock from one source. The data leave from flops on the rx_clk tree through one delay cell (sg13g2_dlygate4sd3_1) in front of each pad, which the clock-tree stage of the flow inserts and keeps out of the timing repair. The margin is set by hold at the fast corner, where a falling data pad is 0.53 ns quicker than the rising clock pad. With the smaller sg13g2_dlygate4sd1_1 (0.15 ns) run R07 missed hold by 6 ps. The larger cell adds 0.18 ns at the fast corner and 0.40 ns at the slow one. Sign-off of run R08 measures these margins at the tx pins:
+tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads, so the two pads' delays cancel to first order and the board sees data and clock from one source. The data leave from flops on the rx_clk tree through one delay cell (sg13g2_dlygate4sd3_1) in front of each pad, which the clock-tree stage of the flow inserts and keeps out of the timing repair. The margin is set by hold at the fast corner, where a falling data pad is 0.53 ns quicker than the rising clock pad. With the smaller sg13g2_dlygate4sd1_1 (0.15 ns) run R07 missed hold by 6 ps. The larger cell adds 0.18 ns at the fast corner and 0.40 ns at the slow one. Sign-off of run R12, the closing run, measures these margins at the tx pins (worst of the 12 outputs at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -177,16 +177,16 @@ tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an outpu
      - Setup slack
      - Hold slack
    * - slow
-     - +2.95 ns
-     - +0.82 ns
+     - +2.561 ns (tx_data[5])
+     - +1.194 ns (tx_fail)
    * - typical
-     - +4.02 ns
-     - +0.30 ns
+     - +3.779 ns (tx_data[5])
+     - +0.528 ns (tx_fail)
    * - fast
-     - +4.58 ns
-     - +0.075 ns
+     - +4.436 ns (tx_data[0])
+     - +0.208 ns (tx_valid)
 
-The hold margin at fast is smaller than the 0.17 ns that the cell alone would give, because in R08 an sg13g2_buf_4 drove the branch to the tx_clk pad with a slow edge, which delays the pad by about 0.13 ns. The tree stage now gives such a buffer sg13g2_buf_8, which moves tx_clk earlier and widens the hold margin.
+In R08 the hold margin at fast was only +0.075 ns, because an sg13g2_buf_4 drove the branch to the tx_clk pad with a slow edge, which delayed that pad by about 0.13 ns. The tree stage now gives such a buffer sg13g2_buf_8, which moves tx_clk earlier; R12 has it.
 
 CODE_LENGTH lives in the core's register file, but the rx side needs n to find a codeword's last symbol and to compute its release. The register file therefore offers n to the rx side in a held register with a request toggle, and the rx side copies the offer once the toggle has crossed and answers with an acknowledge toggle. A new offer goes out only when the acknowledge has come back and the register differs from the last offer, so the held value never changes while the rx side may be sampling it, and the last value written always arrives, however many writes come while rx_clk is stopped. The rx side latches its copy once at each rx_sof, and it marks the last symbol in the rx FIFO. The core counts the symbols up to that mark and never reads CODE_LENGTH itself, so both sides always agree on n for every codeword.
 
