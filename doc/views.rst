@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make views`` writes the views that package, test and chip integration take from us into ``$(BUILD)/views/``. Every view comes from the ECO stage's final database (``6_final.odb`` of the eco variant), which is the database that sign-off checks, and the GDS is the finished one with seal ring and fill. ``make signoff`` builds the views before it runs sign-off. The target redoes its work when the content of its inputs changes (the database, the GDS, the scan chain table, the constraints and the scripts), not their dates.
+``make views`` writes the views that package, test and chip integration take from us into ``$(BUILD)/views/``. Every view comes from the ECO stage's final database (``6_final.odb`` of the eco variant), which is the database that sign-off checks, and the GDS is the finished one with seal ring and fill. ``make signoff`` builds the views last, after sign-off and the own checks, whatever those found. The target redoes its work when the content of its inputs changes (the database, the GDS, the scan chain table, the constraints and the scripts), not their dates.
 
 To write the views from a finished build folder without building it, name that folder, for example ``make views BUILD=build/mine VIEWS_FROM=build/r06``.
 

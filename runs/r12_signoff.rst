@@ -79,7 +79,7 @@ Own checks
    * - four-state reset
      - pass: control outputs known for 100 rx cycles after reset
    * - flops behind clock gates
-     - pass: 92.4% of 4,668 (limit 85%)
+     - pass: 92.4% of 4,668 flops and lockup latches (4,656 scan flops and 12 latches; limit 85%)
    * - power ratios (typical, OpenRCX parasitics)
      - fail, as listed in signoff/pending: full load 30.47 mW, one_trial 18.39 mW (0.603), one_trial_erasures 19.64 mW (0.644), limit 0.50; idle 3.45 mW (0.113, limit 0.15, pass); no SRAM enabled while idle; parasitics missing on 303 of 40,030 nets
    * - floorplan on the final layout

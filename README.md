@@ -19,7 +19,7 @@ The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core r
 | Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R12 sign-off |
 | Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R12 sign-off |
 | Gate-level simulation, MBIST over SPI included | every bench run passes | every run passes on the synthesized and final netlists from three random starts and all ones | R12 sign-off |
-| Flops behind clock gates | >= 85% | 92.4% of 4,668 flops (final netlist) | R12, scripts/gated_flops.py |
+| Flops behind clock gates | >= 85% | 92.4% of 4,668 flops and lockup latches (4,656 scan flops, 12 latches; final netlist) | R12, scripts/gated_flops.py |
 | Idle power / full load | <= 15% | 11.3% (3.45 of 30.47 mW, typical, extracted) | R12, scripts/power_ratios.sh |
 | One-trial power / full load, any one trial | <= 50% | 60.3% (trial 0), 64.4% (trial 2 with 12 erasures): missed, see signoff/pending | R12, scripts/power_ratios.sh |
 | No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R12, scripts/power_ratios.sh |
