@@ -3,7 +3,7 @@ Integration notes
 
 Gomelo-RSD is a complete chip of 1,831 x 2,196 um in IHP SG13G2, with one ring of 64 pads and a 70 um bond pad on the outside of each. Codewords arrive from the demodulator FPGA on the west side and leave for the frame processor on the east side. Clock, reset and SPI enter from the north, and the test pins are on the south. The interface specification defines the ports and registers, and here we add what the package, the board and chip integration need to build the chip into a system.
 
-The layout, timing, power and test figures come from run R12, the closing run, which ``make signoff`` built from a clean checkout of commit 6f05667 with an empty build folder through the scripted ECO stage, unless a figure names another source. R12 gives SIGNOFF PASS, with all 29 checks of sign-off passed. One of the project's own targets, the one-trial power ratio, is missed, and it is listed at the end. Note that release 1.0 carries the database of R08, an earlier run that was not signed off, and not that of R12.
+The layout, timing, power and test figures come from run R12, the closing run, which ``make signoff`` built from a clean checkout of commit 6f05667 with an empty build folder through the scripted ECO stage, unless a figure names another source. R12 gives SIGNOFF PASS, with all 29 checks of sign-off passed. One of the project's own targets, the one-trial power ratio, is missed, so the design is not signed off, and the miss is listed at the end. Release 1.1 carries R12's database, and release 1.0 carried that of R08, an earlier run.
 
 Clocks
 ------

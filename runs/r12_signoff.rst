@@ -1,5 +1,5 @@
-R12: the closing run, signed off
-================================
+R12: the closing run, SIGNOFF PASS
+==================================
 
 R12 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit 6f05667 with an empty build folder, run once from synthesis to the hand-off views without a stop. Against R11 it adds the buffer that the tree stage puts beside a slow clock gate (c888551), the ECO's buffers on long wires behind small drivers (954381a) and the ECO's restore of the held clock wires (6f05667). The run took 1 h 34 min to the end of the views: synthesis to the tree 7 minutes, global route 3, detailed route 25, the ECO 21, sign-off 32 (DRC 1,895 s), the own checks 4 and the views 2. It ran beside a CI try on the same machine.
 
@@ -16,6 +16,8 @@ Sign-off
 ::
 
    SIGNOFF PASS gomelo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+After the run, ``signoff run signoff/gomelo.toml --release`` on the same build folder, with its own --out, gave ``SIGNOFF PASS gomelo: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record check comparing the figures with runs/signoff.csv (17 of 17).
 
 Every check passed: lock, design, size, structure, bench, antenna, equiv, crossings, placement, coverage, grid, parasitics, electrical, corners, slack, macros, power, clocks, constrained, sdc, exceptions, routing, gatesim, ir, lvs, mutants, rtl, drc and goals. Notes that sign-off printed with them: rtl and equiv compare with scan_en and test_mode at 0 and leave the four scan outputs out, and one of 15,012 rtl compare points (``trial[2]`` root_found) rests on 20,000 random cycles rather than a proof; mutants passes with 8 survivors, listed in doc/verification.rst; DRC does not count 838 markers inside the kit's pad cells, where a bond pad meets its I/O cell; LVS and DRC treat the SRAMs, pads and pad fillers as black boxes; power takes its activity from a run without cell delays, so glitch power is left out; IR leaves out the pads' own current and IOVDD and IOVSS.
 

@@ -4,7 +4,7 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ![Layout of run R12 with seal ring and fill](runs/r12_layout.png)
 
-**Status: signed off by the project's sign-off; one own target missed.** The latest closing run is R12, `make signoff` from a clean checkout of commit 6f05667 with an empty build folder. Sign-off gives SIGNOFF PASS with all 29 of its checks passed, slack at every mode and corner, DRC, LVS, electrical, clocks, IR and gate-level simulation among them. Of the project's own checks, one fails: the one-trial power ratio, 0.603 with trial 0 alone and 0.644 with trial 2 alone at 12 erasures against 0.50, after three attempts; signoff/pending lists it with its figures, and make signoff ends with a failure for it. runs/r12_signoff.rst has the run. Release 1.0 (doc/release_1.0.rst) is the database of R08, which was not signed off; no release has been cut from R12.
+**Status: not signed off.** The latest closing run is R12, `make signoff` from a clean checkout of commit 6f05667 with an empty build folder. Sign-off gives SIGNOFF PASS with all 29 of its checks passed, slack at every mode and corner, DRC, LVS, electrical, clocks, IR and gate-level simulation among them, and `signoff run --release` on the same results passes too. Of the project's own checks, one fails: the one-trial power ratio, 0.603 with trial 0 alone and 0.644 with trial 2 alone at 12 erasures against 0.50, after three attempts. The design counts as signed off only when the own checks pass as well, so it is not. signoff/pending lists the miss with its figures and cause, make signoff ends with a failure for it, and runs/r12_signoff.rst has the run. Release 1.1 (doc/release_1.1.rst) hands over R12's database; release 1.0 was R08's.
 
 ## RTL freeze and changes after it
 
