@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12). P1 to P3 are power attempts judged at the tree stage. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13). P1 to P3 are power attempts judged at the tree stage. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +182,17 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 0 router markers, DRC and LVS clean
      - 57.1% as placed
      - SIGNOFF PASS, 29 checks; the own power-ratio check fails as listed (R12 record)
+   * - R13
+     - 94b9225 (tag v1.1)
+     - make signoff from a clean checkout, GDS, sign-off, own checks, views
+     - 41,124
+     - +0.235 (sign-off)
+     - 0.00
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 57.1% as placed
+     - a rebuild at the release tag gives R12's databases bit for bit (R13 record)
 
 
 RTL freeze

@@ -4,7 +4,7 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ![Layout of run R12 with seal ring and fill](runs/r12_layout.png)
 
-**Status: not signed off.** The latest closing run is R12, `make signoff` from a clean checkout of commit 6f05667 with an empty build folder. Sign-off gives SIGNOFF PASS with all 29 of its checks passed, slack at every mode and corner, DRC, LVS, electrical, clocks, IR and gate-level simulation among them, and `signoff run --release` on the same results passes too. Of the project's own checks, one fails: the one-trial power ratio, 0.603 with trial 0 alone and 0.644 with trial 2 alone at 12 erasures against 0.50, after three attempts. The design counts as signed off only when the own checks pass as well, so it is not. signoff/pending lists the miss with its figures and cause, make signoff ends with a failure for it, and runs/r12_signoff.rst has the run. Release 1.1 (doc/release_1.1.rst) hands over R12's database; release 1.0 was R08's.
+**Status: not signed off.** The latest closing run is R12, `make signoff` from a clean checkout of commit 6f05667 with an empty build folder. Sign-off gives SIGNOFF PASS with all 29 of its checks passed, slack at every mode and corner, DRC, LVS, electrical, clocks, IR and gate-level simulation among them, and `signoff run --release` on the same results passes too. Of the project's own checks, one fails: the one-trial power ratio, 0.603 with trial 0 alone and 0.644 with trial 2 alone at 12 erasures against 0.50, after three attempts. The design counts as signed off only when the own checks pass as well, so it is not. signoff/pending lists the miss with its figures and cause, make signoff ends with a failure for it, and runs/r12_signoff.rst has the run. Release 1.1 (doc/release_1.1.rst) hands over R12's database; release 1.0 was R08's. R13, the same make signoff at tag v1.1, rebuilt R12's databases bit for bit (runs/r13_repeat.rst).
 
 ## RTL freeze and changes after it
 
@@ -63,6 +63,6 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, and the clock report |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
-CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 478644e, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 606 s with THREADS=6 while R12 was running on the same machine.
+CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 94b9225, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 538 s with THREADS=8.
 
 build/ is a link to a cache folder on the build machine and is never committed; a clean checkout builds everything from the committed files.
