@@ -27,6 +27,7 @@ module bank_control
   input  logic [2:0]             output_bank,
   input  logic                   output_error_read,
   input  logic                   output_error_bank,
+  input  logic [1:0]             output_winner,
   input  logic [7:0]             output_address,
 
   output logic [15:0]            recv_read_data [6],
@@ -54,6 +55,7 @@ module bank_control
   logic [5:0]  recv_output_hit;
   logic [5:0]  recv_request;
   logic [7:0]  recv_address [6];
+  logic [1:0]  recv_read_bytes [6];
   logic [5:0]  recv_active;
   logic [15:0] recv_write_data;
 
@@ -61,6 +63,7 @@ module bank_control
   logic [1:0]  error_read_hit;
   logic [1:0]  error_request;
   logic [7:0]  error_bank_address [2];
+  logic [3:0]  error_read_bytes;
   logic [1:0]  error_active;
   logic [31:0] error_write_data;
 
@@ -80,6 +83,7 @@ module bank_control
       end else begin
         recv_address[bank] = output_address;
       end
+      recv_read_bytes[bank] = {recv_broadcast_hit[bank], recv_output_hit[bank]};
     end
     for (int bank = 0; bank < 2; bank++) begin
       error_write_hit[bank] = error_write && error_bank == 1'(bank);
@@ -89,8 +93,11 @@ module bank_control
     end
   end
 
+  // Byte lanes read. The broadcast needs only the reliability in the upper byte of a receive word,
+  // the output stage only the symbol in the lower byte and the winner's byte of an error word.
   assign recv_write_data = {5'b0, receive_word};
   assign error_write_data = 32'(error_values);
+  assign error_read_bytes = 4'b0001 << output_winner;
 
   // Memory root gate
   assign root_enable = receive_write || broadcast_read || error_write || output_read ||
@@ -114,6 +121,7 @@ module bank_control
     .write(recv_receive_hit[0]),
     .address(recv_address[0]),
     .write_data(recv_write_data),
+    .read_bytes(recv_read_bytes[0]),
     .active(recv_active[0]),
     .read_data(recv_read_data[0]),
     .bist_hold(bist_hold),
@@ -135,6 +143,7 @@ module bank_control
     .write(recv_receive_hit[1]),
     .address(recv_address[1]),
     .write_data(recv_write_data),
+    .read_bytes(recv_read_bytes[1]),
     .active(recv_active[1]),
     .read_data(recv_read_data[1]),
     .bist_hold(bist_hold),
@@ -156,6 +165,7 @@ module bank_control
     .write(recv_receive_hit[2]),
     .address(recv_address[2]),
     .write_data(recv_write_data),
+    .read_bytes(recv_read_bytes[2]),
     .active(recv_active[2]),
     .read_data(recv_read_data[2]),
     .bist_hold(bist_hold),
@@ -177,6 +187,7 @@ module bank_control
     .write(recv_receive_hit[3]),
     .address(recv_address[3]),
     .write_data(recv_write_data),
+    .read_bytes(recv_read_bytes[3]),
     .active(recv_active[3]),
     .read_data(recv_read_data[3]),
     .bist_hold(bist_hold),
@@ -198,6 +209,7 @@ module bank_control
     .write(recv_receive_hit[4]),
     .address(recv_address[4]),
     .write_data(recv_write_data),
+    .read_bytes(recv_read_bytes[4]),
     .active(recv_active[4]),
     .read_data(recv_read_data[4]),
     .bist_hold(bist_hold),
@@ -219,6 +231,7 @@ module bank_control
     .write(recv_receive_hit[5]),
     .address(recv_address[5]),
     .write_data(recv_write_data),
+    .read_bytes(recv_read_bytes[5]),
     .active(recv_active[5]),
     .read_data(recv_read_data[5]),
     .bist_hold(bist_hold),
@@ -241,6 +254,7 @@ module bank_control
     .write(error_write_hit[0]),
     .address(error_bank_address[0]),
     .write_data(error_write_data),
+    .read_bytes(error_read_bytes),
     .active(error_active[0]),
     .read_data(error_read_data[0]),
     .bist_hold(bist_hold),
@@ -262,6 +276,7 @@ module bank_control
     .write(error_write_hit[1]),
     .address(error_bank_address[1]),
     .write_data(error_write_data),
+    .read_bytes(error_read_bytes),
     .active(error_active[1]),
     .read_data(error_read_data[1]),
     .bist_hold(bist_hold),

@@ -137,6 +137,7 @@ module gomelo_core
   logic [2:0]  output_bank;
   logic        output_error_read;
   logic        output_error_bank;
+  logic [1:0]  output_winner;
   logic [7:0]  output_address;
   logic        output_busy;
   logic        output_enable;
@@ -235,6 +236,7 @@ module gomelo_core
 
   // Receive link
   rx_link u_rx_link (
+    .scan_en(scan_en),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .datapath_rst_n(rx_datapath_rst_n),
@@ -388,6 +390,7 @@ module gomelo_core
     .read_bank(output_bank),
     .read_error(output_error_read),
     .read_error_bank(output_error_bank),
+    .read_winner(output_winner),
     .read_address(output_address),
     .recv_read_data(recv_read_data),
     .error_read_data(error_read_data),
@@ -420,6 +423,7 @@ module gomelo_core
     .output_bank(output_bank),
     .output_error_read(output_error_read),
     .output_error_bank(output_error_bank),
+    .output_winner(output_winner),
     .output_address(output_address),
     .recv_read_data(recv_read_data),
     .error_read_data(error_read_data),
@@ -469,6 +473,7 @@ module gomelo_core
   );
 
   link_counters u_counters (
+    .scan_en(scan_en),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .sof_accepted(sof_accepted),

@@ -1,5 +1,6 @@
 // OVERRUN and DISCARDED counts on rx_clk, held as Gray codes for the register file
 module link_counters (
+  input  logic       scan_en = 1'b0,
   input  logic       clk,
   input  logic       rst_n,
   input  logic       sof_accepted,
@@ -16,6 +17,8 @@ module link_counters (
   logic       hold_seen;
   logic       hold_rise;
   logic       discard_step;
+  logic       counter_enable;
+  logic       counter_clk;
 
   function automatic logic [7:0] gray_increment(input logic [7:0] gray);
     logic [7:0] binary;
@@ -29,6 +32,16 @@ module link_counters (
 
   assign hold_rise = rx_hold && !hold_seen;
   assign discard_step = discards_pending != '0;
+
+  // Every register here changes only on one of these events, so they share one gate
+  assign counter_enable = sof_accepted || overrun || tx_last_sent || rx_hold != hold_seen || discard_step;
+
+  clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(counter_enable),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
 
   // Codewords between sof and their last symbol on tx
   always_comb begin
@@ -45,7 +58,7 @@ module link_counters (
   end
 
   // A datapath reset moves the codewords in flight to DISCARDED one per cycle, so the Gray code steps by one bit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_seen <= 1'b0;
       in_flight <= '0;
@@ -63,7 +76,7 @@ module link_counters (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_count_gray <= '0;
       discarded_count_gray <= '0;

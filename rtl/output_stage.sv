@@ -4,6 +4,7 @@
 // words are outstanding and a small skid buffer catches the words that meet a full FIFO. When the
 // Chien-Forney stage of a later codeword starts on the error bank that a waiting or leaving codeword
 // still needs, that codeword is abandoned: its remaining words go out uncorrected with fail set.
+// Registers that hold a codeword's bank, winner and state are clocked only when they change.
 module output_stage
   import gomelo_pkg::*;
 (
@@ -24,6 +25,7 @@ module output_stage
   output logic [2:0]  read_bank,
   output logic        read_error,
   output logic        read_error_bank,
+  output logic [1:0]  read_winner,
   output logic [7:0]  read_address,
   input  logic [15:0] recv_read_data [6],
   input  logic [31:0] error_read_data [2],
@@ -92,9 +94,17 @@ module output_stage
   logic        skid_push;
 
   logic        queue_clk;
+  logic        codeword_enable;
+  logic        codeword_clk;
+  logic        issue_enable;
+  logic        issue_clk;
+  logic        attribute_enable;
+  logic        attribute_clk;
+  logic        word_clk;
   logic [SKID_DEPTH-1:0] skid_clk;
 
   assign busy = current_valid || queue_valid != '0 || outstanding != '0 || abandoned_event;
+  assign read_winner = request_winner;
 
   // Clock gates
   clock_gate u_queue_gate (
@@ -102,6 +112,55 @@ module output_stage
     .enable(push_queue),
     .test_enable(scan_en),
     .gated_clk(queue_clk)
+  );
+
+  // Queue state and the current codeword change only on a decision, a load or a Chien-Forney start
+  assign codeword_enable = decision_valid || load_current || chien_start || abandoned_event;
+
+  clock_gate u_codeword_gate (
+    .clk(clk),
+    .enable(codeword_enable),
+    .test_enable(scan_en),
+    .gated_clk(codeword_clk)
+  );
+
+  assign issue_enable = load_current || issue;
+
+  clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_enable),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  // The bank, winner and fail flag of each word stay the same through a codeword, and the first and
+  // last flags are single pulses, so this part of the pipeline is clocked only when one stage differs
+  // from the stage before it
+  assign attribute_enable = read_bank != current_bank ||
+                            read_error_bank != current_bank[0] ||
+                            request_fail != (current_fail || current_abandoned) ||
+                            request_winner != current_winner ||
+                            request_sof != (issue_address == 8'd0) ||
+                            request_last != issue_last ||
+                            stage_fail != {stage_fail[1:0], request_fail} ||
+                            stage_winner != {stage_winner[1:0], request_winner} ||
+                            stage_bank != {stage_bank[1:0], read_bank} ||
+                            stage_error_bank != {stage_error_bank[1:0], read_error_bank} ||
+                            stage_sof != {stage_sof[1:0], request_sof} ||
+                            stage_last != {stage_last[1:0], request_last};
+
+  clock_gate u_attribute_gate (
+    .clk(clk),
+    .enable(attribute_enable),
+    .test_enable(scan_en),
+    .gated_clk(attribute_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(stage_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
   );
 
   // The skid buffer is gated per entry, so a push clocks only the entry it writes
@@ -148,7 +207,7 @@ module output_stage
     queue_last_address[queue_tail] <= decision_last_address;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge codeword_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_abandoned <= '0;
@@ -175,19 +234,15 @@ module output_stage
     end
   end
 
-  // Current codeword and read requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Current codeword
+  always_ff @(posedge codeword_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_valid <= 1'b0;
       current_abandoned <= 1'b0;
       current_fail <= 1'b0;
       current_winner <= '0;
       current_bank <= '0;
       current_last_address <= '0;
-      issue_address <= '0;
     end else if (load_current) begin
-      current_valid <= 1'b1;
-      issue_address <= '0;
       if (queue_valid[queue_head]) begin
         current_abandoned <= queue_abandoned[queue_head] || abandon_queue[queue_head];
         current_fail <= queue_fail[queue_head];
@@ -201,38 +256,35 @@ module output_stage
         current_bank <= decision_bank;
         current_last_address <= decision_last_address;
       end
+    end else if (abandon_current) begin
+      current_abandoned <= 1'b1;
+    end
+  end
+
+  // Read requests. issue_clk runs only for a load or an issued read, and read_address changes only
+  // with an issued read, which is the only time the banks look at it.
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      issue_address <= '0;
+      read_address <= '0;
+    end else if (load_current) begin
+      current_valid <= 1'b1;
+      issue_address <= '0;
     end else begin
-      if (abandon_current) begin
-        current_abandoned <= 1'b1;
-      end
-      if (issue) begin
-        current_valid <= !issue_last;
-        issue_address <= issue_address + 8'd1;
-      end
+      current_valid <= !issue_last;
+      issue_address <= issue_address + 8'd1;
+      read_address <= issue_address;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
-      read_bank <= '0;
       read_error <= 1'b0;
-      read_error_bank <= 1'b0;
-      read_address <= '0;
-      request_sof <= 1'b0;
-      request_last <= 1'b0;
-      request_fail <= 1'b0;
-      request_winner <= '0;
     end else begin
       read_request <= issue;
-      read_bank <= current_bank;
       read_error <= issue && !current_fail && !current_abandoned;
-      read_error_bank <= current_bank[0];
-      read_address <= issue_address;
-      request_sof <= issue_address == 8'd0;
-      request_last <= issue_last;
-      request_fail <= current_fail || current_abandoned;
-      request_winner <= current_winner;
     end
   end
 
@@ -240,22 +292,41 @@ module output_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      stage_sof <= '0;
-      stage_last <= '0;
-      stage_fail <= '0;
       stage_error <= '0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], read_request};
+      stage_error <= {stage_error[1:0], read_error};
+    end
+  end
+
+  // Codeword attributes and first and last flags of the request and read pipeline
+  always_ff @(posedge attribute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bank <= '0;
+      read_error_bank <= 1'b0;
+      request_fail <= 1'b0;
+      request_winner <= '0;
+      request_sof <= 1'b0;
+      request_last <= 1'b0;
+      stage_fail <= '0;
       stage_winner <= '0;
       stage_bank <= '0;
       stage_error_bank <= '0;
+      stage_sof <= '0;
+      stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], read_request};
-      stage_sof <= {stage_sof[1:0], request_sof};
-      stage_last <= {stage_last[1:0], request_last};
+      read_bank <= current_bank;
+      read_error_bank <= current_bank[0];
+      request_fail <= current_fail || current_abandoned;
+      request_winner <= current_winner;
+      request_sof <= issue_address == 8'd0;
+      request_last <= issue_last;
       stage_fail <= {stage_fail[1:0], request_fail};
-      stage_error <= {stage_error[1:0], read_error};
       stage_winner <= {stage_winner[1:0], request_winner};
       stage_bank <= {stage_bank[1:0], read_bank};
       stage_error_bank <= {stage_error_bank[1:0], read_error_bank};
+      stage_sof <= {stage_sof[1:0], request_sof};
+      stage_last <= {stage_last[1:0], request_last};
     end
   end
 
@@ -266,9 +337,16 @@ module output_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word <= '0;
     end else begin
       word_valid <= stage_valid[2];
+    end
+  end
+
+  // word is read only while word_valid is set, so it loads only with a valid stage
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
       word <= {stage_sof[2], stage_last[2], stage_fail[2], to_dual(symbol ^ error_value)};
     end
   end

@@ -43,7 +43,7 @@ module pipeline_control
   // Request register to broadcast register: bank input register, macro read, capture, source register
   localparam int READ_LATENCY = 4;
   localparam int K_START_SPACING = 266;
-  localparam logic [7:0] CHIEN_LOAD_COUNT = 8'(KEY_EQUATION_CYCLES - READ_LATENCY - 1);
+  localparam logic [8:0] CHIEN_LOAD_COUNT = 9'(KEY_EQUATION_CYCLES - READ_LATENCY - 1);
   localparam logic [8:0] SPACING_MET = 9'(K_START_SPACING - 1);
 
   logic        k_request;
@@ -51,7 +51,6 @@ module pipeline_control
   logic        k_pending;
   logic [8:0]  spacing;
   logic        k_active;
-  logic [7:0]  k_count;
 
   logic        chien_load;
   logic [7:0]  chien_last_address;
@@ -69,6 +68,8 @@ module pipeline_control
   logic        root_clk;
   logic        slot_enable;
   logic        slot_clk;
+  logic        delay_enable;
+  logic        delay_clk;
 
   assign busy = k_pending || k_start || k_active || broadcast_read || (|read_valid) || broadcast_valid ||
                 (|error_pending) || error_write || (|result_pending) || results_ready || chien_start;
@@ -91,7 +92,29 @@ module pipeline_control
     .gated_clk(slot_clk)
   );
 
-  // Key-equation start
+  // The delay lines carry one long run of valid words and a few single pulses per codeword, so they
+  // are clocked only in the cycles where one of their bits changes
+  assign delay_enable = read_valid != {read_valid[READ_LATENCY-3:0], broadcast_read} ||
+                        read_first != {read_first[READ_LATENCY-3:0], broadcast_read && request_first} ||
+                        read_last != {read_last[READ_LATENCY-3:0], broadcast_read && request_last} ||
+                        broadcast_valid != read_valid[READ_LATENCY-2] ||
+                        broadcast_first != read_first[READ_LATENCY-2] ||
+                        broadcast_last != read_last[READ_LATENCY-2] ||
+                        error_pending != {error_pending[TRIAL_ERROR_LATENCY-2:0], broadcast_valid} ||
+                        error_write != error_pending[TRIAL_ERROR_LATENCY-2] ||
+                        result_pending != {result_pending[TRIAL_RESULT_LATENCY-2:0], broadcast_last} ||
+                        results_ready != result_pending[TRIAL_RESULT_LATENCY-2] ||
+                        chien_start != chien_load;
+
+  clock_gate u_delay_gate (
+    .clk(root_clk),
+    .enable(delay_enable),
+    .test_enable(scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  // Key-equation start. The spacing count restarts with every k_start and cannot reach SPACING_MET
+  // before the Chien-Forney reads start, so it also times the key-equation stage.
   assign k_request = handover || k_pending;
   assign k_start_next = k_request && spacing == SPACING_MET;
 
@@ -101,10 +124,10 @@ module pipeline_control
       k_pending <= 1'b0;
       spacing <= SPACING_MET;
       k_active <= 1'b0;
-      k_count <= '0;
     end else begin
       assert (!(handover && k_pending));
       assert (!handover || spacing >= SPACING_MET - 9'd2);
+      assert (!k_active || spacing <= CHIEN_LOAD_COUNT);
       k_start <= k_start_next;
       k_pending <= k_request && !k_start_next;
       if (k_start_next) begin
@@ -114,17 +137,14 @@ module pipeline_control
       end
       if (k_start) begin
         k_active <= 1'b1;
-        k_count <= 8'd1;
       end else if (chien_load) begin
         k_active <= 1'b0;
-      end else if (k_active) begin
-        k_count <= k_count + 8'd1;
       end
     end
   end
 
   // Chien-Forney reads. The receive stage holds bank and length until the next codeword's handover.
-  assign chien_load = k_active && k_count == CHIEN_LOAD_COUNT;
+  assign chien_load = k_active && spacing == CHIEN_LOAD_COUNT;
   assign request_first = broadcast_address == 8'd0;
   assign request_last = broadcast_address == chien_last_address;
   assign result_load = broadcast_read && request_last;
@@ -151,10 +171,8 @@ module pipeline_control
     if (!rst_n) begin
       broadcast_read <= 1'b0;
       broadcast_address <= '0;
-      chien_start <= 1'b0;
     end else begin
       assert (!(chien_load && broadcast_read));
-      chien_start <= chien_load;
       if (chien_load) begin
         broadcast_read <= 1'b1;
         broadcast_address <= '0;
@@ -168,40 +186,49 @@ module pipeline_control
   // Broadcast source register
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
+      broadcast_reliability <= '0;
+    end else begin
+      broadcast_reliability <= read_valid[READ_LATENCY-2] ? recv_read_data[broadcast_bank][10:8] : 3'd0;
+    end
+  end
+
+  // Delay lines from the reads to the broadcast, the error-bank writes and the results
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chien_start <= 1'b0;
       read_valid <= '0;
       read_first <= '0;
       read_last <= '0;
       broadcast_valid <= 1'b0;
       broadcast_first <= 1'b0;
       broadcast_last <= 1'b0;
-      broadcast_reliability <= '0;
+      error_pending <= '0;
+      error_write <= 1'b0;
+      result_pending <= '0;
+      results_ready <= 1'b0;
     end else begin
+      chien_start <= chien_load;
       read_valid <= {read_valid[READ_LATENCY-3:0], broadcast_read};
       read_first <= {read_first[READ_LATENCY-3:0], broadcast_read && request_first};
       read_last <= {read_last[READ_LATENCY-3:0], broadcast_read && request_last};
       broadcast_valid <= read_valid[READ_LATENCY-2];
       broadcast_first <= read_first[READ_LATENCY-2];
       broadcast_last <= read_last[READ_LATENCY-2];
-      broadcast_reliability <= read_valid[READ_LATENCY-2] ? recv_read_data[broadcast_bank][10:8] : 3'd0;
+      error_pending <= {error_pending[TRIAL_ERROR_LATENCY-2:0], broadcast_valid};
+      error_write <= error_pending[TRIAL_ERROR_LATENCY-2];
+      result_pending <= {result_pending[TRIAL_RESULT_LATENCY-2:0], broadcast_last};
+      results_ready <= result_pending[TRIAL_RESULT_LATENCY-2];
     end
   end
 
-  // Error-bank writes and result timing
+  // Error-bank writes
   assign error_bank = broadcast_bank[0];
 
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_pending <= '0;
-      error_write <= 1'b0;
       error_address <= '0;
-      result_pending <= '0;
-      results_ready <= 1'b0;
     end else begin
-      error_pending <= {error_pending[TRIAL_ERROR_LATENCY-2:0], broadcast_valid};
-      error_write <= error_pending[TRIAL_ERROR_LATENCY-2];
       error_address <= error_write ? error_address + 8'd1 : 8'd0;
-      result_pending <= {result_pending[TRIAL_RESULT_LATENCY-2:0], broadcast_last};
-      results_ready <= result_pending[TRIAL_RESULT_LATENCY-2];
     end
   end
 

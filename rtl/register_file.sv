@@ -1,6 +1,8 @@
 // Control and status registers on core_clk. SPI requests arrive as a toggle with held fields, and every
 // request, read or write, is answered by toggling back with the addressed value in response_data.
 // All flops except the synchronizers sit below one root clock gate, with a leaf gate per register group.
+// The rx counter synchronizers are clocked only while a request waits, and the answer goes out two cycles
+// later, once they have passed a sample taken after the request arrived.
 module register_file
   import gomelo_pkg::*;
 (
@@ -55,7 +57,10 @@ module register_file
 
   logic        request_synced;
   logic        request_seen;
+  logic        request_pending;
+  logic [1:0]  request_age;
   logic        request_event;
+  logic        response_event;
   logic        write_event;
   logic        mbist_start_next;
 
@@ -63,6 +68,8 @@ module register_file
   logic        length_ack_synced;
   logic        offer_event;
 
+  logic        count_sample;
+  logic        count_clk;
   logic [7:0]  overrun_gray_synced;
   logic [7:0]  discarded_gray_synced;
   logic [7:0]  overrun_count;
@@ -90,7 +97,10 @@ module register_file
     .q(request_synced)
   );
 
-  assign request_event = request_synced != request_seen;
+  // A request stays pending for three cycles. Writes act in the first, as the answer does not wait for them.
+  assign request_pending = request_synced != request_seen;
+  assign request_event = request_pending && request_age == 2'd0;
+  assign response_event = request_pending && request_age == 2'd2;
   assign write_event = request_event && request_write;
   assign mbist_start_next = write_event && request_address == ADDRESS_MBIST && request_data[0] && !mbist_busy;
 
@@ -106,11 +116,22 @@ module register_file
 
   assign offer_event = code_length_toggle == length_ack_synced && code_length != code_length_offer;
 
-  // Link counters from rx_clk
+  // Link counters from rx_clk. The synchronizers take their first sample on the edge that ends the first
+  // pending cycle and pass it on at the second, so the answer holds a count taken after the request arrived.
+  // Between requests they hold a stale code that nothing reads.
+  assign count_sample = request_pending && !response_event;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_sample),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   sync_2ff #(
     .WIDTH(8)
   ) u_overrun_sync (
-    .clk(clk),
+    .clk(count_clk),
     .rst_n(rst_n),
     .d(overrun_count_gray),
     .q(overrun_gray_synced)
@@ -119,7 +140,7 @@ module register_file
   sync_2ff #(
     .WIDTH(8)
   ) u_discarded_sync (
-    .clk(clk),
+    .clk(count_clk),
     .rst_n(rst_n),
     .d(discarded_count_gray),
     .q(discarded_gray_synced)
@@ -138,7 +159,7 @@ module register_file
   assign discarded_count = gray_to_binary(discarded_gray_synced);
 
   // Clock gates
-  assign root_enable = request_event || offer_event || mbist_start || decoded_event || failed_event || abandoned_event;
+  assign root_enable = request_pending || offer_event || mbist_start || decoded_event || failed_event || abandoned_event;
 
   clock_gate u_root_gate (
     .clk(clk),
@@ -149,7 +170,7 @@ module register_file
 
   clock_gate u_response_gate (
     .clk(root_clk),
-    .enable(request_event),
+    .enable(response_event),
     .test_enable(scan_en),
     .gated_clk(response_clk)
   );
@@ -206,6 +227,17 @@ module register_file
       ADDRESS_DISCARDED: read_value = {8'd0, discarded_count};
       default: read_value = '0;
     endcase
+  end
+
+  // Request age
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_age <= '0;
+    end else if (!request_pending || response_event) begin
+      request_age <= '0;
+    end else begin
+      request_age <= request_age + 2'd1;
+    end
   end
 
   // Response

@@ -2,9 +2,12 @@
 // rx copy of CODE_LENGTH holds at rx_sof, and written to the rx FIFO with sof, last and drop flags.
 // At each last symbol we apply the input rule against the previous accepted codeword. An accepted codeword
 // pushes its release time to tx_link, a rejected one ends with drop set and counts as an overrun.
+// Only the pad registers, the stamp clock and the event flags see every edge, the rest load behind gates.
 module rx_link
   import gomelo_pkg::*;
 (
+  input  logic        scan_en = 1'b0,
+
   input  logic        clk,
   input  logic        rst_n,
   input  logic        datapath_rst_n,
@@ -40,6 +43,8 @@ module rx_link
 
   logic        length_toggle_synced;
   logic        length_toggle_seen;
+  logic        length_event;
+  logic        out_of_reset;
   logic [7:0]  length_rx;
 
   logic        in_codeword;
@@ -57,6 +62,13 @@ module rx_link
   logic        release_met;
   logic        accept;
   logic [8:0]  start_latency;
+  logic        spacing_running;
+
+  logic        length_clk;
+  logic        symbol_clk;
+  logic        start_clk;
+  logic        last_clk;
+  logic        spacing_clk;
 
   // Pad registers
   always_ff @(posedge clk or negedge datapath_rst_n) begin
@@ -81,15 +93,33 @@ module rx_link
     .q(length_toggle_synced)
   );
 
+  assign length_event = length_toggle_synced != length_toggle_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length_toggle_seen <= 1'b0;
-      length_rx <= 8'd255;
+      out_of_reset <= 1'b0;
     end else begin
       length_toggle_seen <= length_toggle_synced;
-      if (length_toggle_synced != length_toggle_seen) begin
-        length_rx <= code_length;
-      end
+      out_of_reset <= 1'b1;
+    end
+  end
+
+  // The gate also stays open until the first edge after reset, so that length_rx is clocked to 255 even
+  // where rst_n never falls, as at the start of a simulation. A reset term in the enable would take the
+  // raw pad reset to the gate in test mode.
+  clock_gate u_length_gate (
+    .clk(clk),
+    .enable(length_event || !out_of_reset),
+    .test_enable(scan_en),
+    .gated_clk(length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_rx <= 8'd255;
+    end else if (length_event) begin
+      length_rx <= code_length;
     end
   end
 
@@ -106,33 +136,78 @@ module rx_link
   assign spacing_met = since_last >= 10'(MIN_LAST_SPACING);
   assign release_met = 11'(since_last) + 11'(latency) >= 11'(previous_end);
   assign accept = spacing_met && release_met;
+  assign spacing_running = since_last != SPACING_SATURATED;
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  // Register group gates. Each enable is the group's load condition, decoded from flops of this clock.
+  clock_gate u_symbol_gate (
+    .clk(clk),
+    .enable(symbol),
+    .test_enable(scan_en),
+    .gated_clk(symbol_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk(clk),
+    .enable(last),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  clock_gate u_spacing_gate (
+    .clk(clk),
+    .enable(last || spacing_running),
+    .test_enable(scan_en),
+    .gated_clk(spacing_clk)
+  );
+
+  // Symbol count
+  always_ff @(posedge symbol_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       in_codeword <= 1'b0;
       remaining <= '0;
-      length <= '0;
-      latency <= '0;
     end else if (start) begin
       in_codeword <= 1'b1;
       remaining <= length_rx - 8'd1;
-      length <= length_rx;
-      latency <= start_latency;
-    end else if (valid_in && in_codeword) begin
+    end else begin
       in_codeword <= remaining != 8'd1;
       remaining <= remaining - 8'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  // Codeword length and release latency, taken at rx_sof
+  always_ff @(posedge start_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      length <= '0;
+      latency <= '0;
+    end else begin
+      length <= length_rx;
+      latency <= start_latency;
+    end
+  end
+
+  // Input rule state
+  always_ff @(posedge spacing_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       since_last <= SPACING_SATURATED;
-      previous_end <= '0;
     end else if (last && accept) begin
       since_last <= 10'd1;
-      previous_end <= 10'(latency) + 10'(length);
-    end else if (since_last != SPACING_SATURATED) begin
+    end else if (spacing_running) begin
       since_last <= since_last + 10'd1;
+    end
+  end
+
+  always_ff @(posedge last_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      previous_end <= '0;
+    end else if (accept) begin
+      previous_end <= 10'(latency) + 10'(length);
     end
   end
 
@@ -145,29 +220,38 @@ module rx_link
     end
   end
 
-  // FIFO entry and events
+  // Events
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       fifo_write <= 1'b0;
-      fifo_write_data <= '0;
       release_push <= 1'b0;
-      release_time <= '0;
       sof_accepted <= 1'b0;
       overrun <= 1'b0;
     end else begin
       assert (!(fifo_write && fifo_full));
       fifo_write <= symbol;
-      if (symbol) begin
-        fifo_write_data <= {start, last, last && !accept, reliability_in, data_in};
-      end
       release_push <= last && accept;
-      // The stamp is two short of L_rx(n) because tx_link loads its output register one edge after the
-      // match and the frame processor samples the pins one edge after that
-      if (last) begin
-        release_time <= timestamp + 12'(latency) - 12'd2;
-      end
       sof_accepted <= start;
       overrun <= cut_short || (last && !accept);
+    end
+  end
+
+  // FIFO entry
+  always_ff @(posedge symbol_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      fifo_write_data <= '0;
+    end else begin
+      fifo_write_data <= {start, last, last && !accept, reliability_in, data_in};
+    end
+  end
+
+  // Release stamp. It is two short of L_rx(n) because tx_link loads its output register one edge after
+  // the match and the frame processor samples the pins one edge after that.
+  always_ff @(posedge last_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      release_time <= '0;
+    end else begin
+      release_time <= timestamp + 12'(latency) - 12'd2;
     end
   end
 

@@ -1,7 +1,8 @@
 // Receive bank: 256x16 single-port macro with its input registers, leaf clock gate and read capture.
 // Every macro input comes straight from a register, and A_DOUT goes into the capture register with
 // no logic in between. The leaf gate opens in each access cycle and in the cycle after a read, so the
-// capture register gets the edge after the read edge.
+// capture register gets the edge after the read edge. The write data register is clocked on writes
+// only, and each byte of the capture register only on the reads that ask for that byte.
 module sram_256x16 #(
   parameter logic [15:0] WRITE_MASK = 16'hffff
 ) (
@@ -13,6 +14,7 @@ module sram_256x16 #(
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [15:0] write_data,
+  input  logic [1:0]  read_bytes,
   output logic        active,
   output logic [15:0] read_data,
 
@@ -29,19 +31,24 @@ module sram_256x16 #(
   logic        write_q;
   logic        read_q;
   logic [7:0]  address_q;
+  logic [1:0]  read_bytes_q;
   logic [15:0] data_q;
   logic        capture_pending;
+  logic [1:0]  capture_bytes;
   logic [15:0] macro_data;
 
   logic        input_clk;
+  logic        data_clk;
   logic        leaf_enable;
   logic        macro_clk;
+  logic [1:0]  capture_clk;
 
   logic        bist_enable_previous;
   logic        access_previous;
   logic        bist_access_previous;
 
   // Clock gates
+  assign capture_pending = capture_bytes != '0;
   assign leaf_enable = access_q || capture_pending || bist_enable;
   assign active = access_q || capture_pending;
 
@@ -50,6 +57,13 @@ module sram_256x16 #(
     .enable(request),
     .test_enable(scan_en),
     .gated_clk(input_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk(input_clk),
+    .enable(write),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
   );
 
   clock_gate u_leaf_gate (
@@ -74,24 +88,53 @@ module sram_256x16 #(
       write_q <= 1'b0;
       read_q <= 1'b0;
       address_q <= '0;
-      data_q <= '0;
+      read_bytes_q <= '0;
     end else begin
       write_q <= write;
       read_q <= !write;
       address_q <= address;
+      read_bytes_q <= read_bytes;
+    end
+  end
+
+  // A_DIN holds the last write data through reads, where the macro ignores it
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_q <= '0;
+    end else begin
       data_q <= write_data & WRITE_MASK;
     end
   end
 
-  // Read capture
+  // Read capture. MBIST compares whole words, so its reads capture every byte.
   always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_pending <= 1'b0;
-      read_data <= '0;
+      capture_bytes <= '0;
     end else begin
-      capture_pending <= (access_q && read_q) || (bist_enable && bist_access && bist_read);
-      read_data <= macro_data;
+      capture_bytes <= {2{bist_enable && bist_access && bist_read}} | ({2{access_q && read_q}} & read_bytes_q);
     end
+  end
+
+  // Capture register, one gate per byte
+  for (genvar i = 0; i < 2; i++) begin : g_capture
+    logic [7:0] read_byte;
+
+    clock_gate u_capture_gate (
+      .clk(macro_clk),
+      .enable(capture_bytes[i]),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk[i])
+    );
+
+    always_ff @(posedge capture_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        read_byte <= '0;
+      end else begin
+        read_byte <= macro_data[8 * i +: 8];
+      end
+    end
+
+    assign read_data[8 * i +: 8] = read_byte;
   end
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (

@@ -11,7 +11,7 @@ LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM
 
 COMMON := $(RTL)/gomelo_pkg.sv $(RTL)/sync_2ff.sv $(RTL)/reset_sync.sv $(RTL)/clock_gate.sv $(BENCH_DIR)/sg13g2_slgcp_1.sv
 
-BENCHES := tb_async_fifo tb_rx_link tb_tx_link tb_link_counters tb_spi_registers tb_mbist
+BENCHES := tb_async_fifo tb_rx_link tb_tx_link tb_link_counters tb_spi_registers tb_counter_reads tb_mbist
 
 UNITS := async_fifo reset_control link_counters rx_link tx_link spi_frontend register_file mbist_controller
 
@@ -20,6 +20,7 @@ tb_rx_link_SOURCES := $(RTL)/reset_control.sv $(RTL)/rx_link.sv
 tb_tx_link_SOURCES := $(RTL)/reset_control.sv $(RTL)/async_fifo.sv $(RTL)/rx_link.sv $(RTL)/tx_link.sv $(RTL)/link_counters.sv
 tb_link_counters_SOURCES := $(RTL)/link_counters.sv
 tb_spi_registers_SOURCES := $(RTL)/reset_control.sv $(RTL)/link_counters.sv $(RTL)/spi_frontend.sv $(RTL)/register_file.sv
+tb_counter_reads_SOURCES := $(RTL)/reset_control.sv $(RTL)/link_counters.sv $(RTL)/spi_frontend.sv $(RTL)/register_file.sv
 tb_mbist_SOURCES := $(RTL)/mbist_controller.sv
 
 .PHONY: all lint clean $(BENCHES)
