@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, \
 MODE_SDCS := $(GOMELO_ROOT)/flow/gomelo_flow.sdc \
   $(addprefix $(GOMELO_ROOT)/constraints/, func.sdc mbist.sdc shift.sdc)
 PLACE_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, layout.mk supplies.tcl check_place.tcl scan_chains.tcl)
-CTS_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, post_cts.tcl clock_fanout.tcl tx_balance.tcl shift_hold.tcl) $(MODE_SDCS)
+CTS_INPUTS := $(addprefix $(GOMELO_ROOT)/flow/, post_cts.tcl clock_tree.tcl clock_fanout.tcl tx_balance.tcl shift_hold.tcl) $(MODE_SDCS)
 GRT_INPUTS := $(GOMELO_ROOT)/flow/macro_antennas.tcl
 ROUTE_INPUTS := $(GOMELO_ROOT)/flow/decap.tcl
 

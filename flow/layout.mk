@@ -13,12 +13,15 @@ export CAP_MARGIN = 20
 # replaces the separate settings, so all of them are given here. The tree
 # builder takes the largest buffer of its list for every level, and with
 # sg13g2_buf_8 in the list the tree drew 38% of standard-cell power at full
-# load (R07). sg13g2_buf_4 at 100 um spacing and sg13g2_buf_2 on the leaf
-# clusters of at most eight flops cut the tree's power by 38% and standard-
-# cell power at full load by 16%, with no loss of slack after the tree
-# (placement runs P1 and P3).
+# load (R07), so it gets sg13g2_buf_4 and sg13g2_buf_2 on the sink clusters
+# (P3). Its binary tree puts about one buffer on every two loads, and its
+# dummy loads balance the clusters at the cost of 261 more cells that toggle
+# on every edge (R12), so they are left out, and buffers on long wires come
+# every 200 um instead of 100. flow/clock_tree.tcl then rebuilds the core_clk
+# part, which is most of the tree, with eight loads a buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_4} -sink_clustering_buffer sg13g2_buf_2
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_4} -sink_clustering_buffer sg13g2_buf_2 \
+  -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GOMELO_ROOT)/flow/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05

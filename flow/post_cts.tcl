@@ -5,7 +5,9 @@ read_sdc $::env(GOMELO_ROOT)/flow/gomelo_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Forwarded-clock outputs, then gated trees whose root drives more than 8 branches
+# core_clk tree, forwarded-clock outputs, then gated trees whose root drives more than 8 branches
+source $::env(GOMELO_ROOT)/flow/clock_tree.tcl
+estimate_parasitics -placement
 source $::env(GOMELO_ROOT)/flow/tx_balance.tcl
 source $::env(GOMELO_ROOT)/flow/clock_fanout.tcl
 estimate_parasitics -placement
@@ -55,8 +57,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clk* [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4}} {
     continue
   }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   set worst 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
@@ -80,6 +86,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   set worst 0.0
   set pins {}
   set sum_x 0.0
