@@ -16,9 +16,11 @@ set tx_outputs [get_ports {tx_valid tx_sof tx_data[*] tx_fail}]
 set_output_delay {*}$tx_board -max 4.0 $tx_outputs
 set_output_delay {*}$tx_board -min 0.0 $tx_outputs
 
-# SPI, mode 0: MOSI is sampled and MISO launched on rising SCK
-set_input_delay -clock spi_clk -max 20.0 [get_ports spi_mosi]
-set_input_delay -clock spi_clk -min 0.0 [get_ports spi_mosi]
+# SPI, mode 0: MOSI is sampled and MISO launched on rising SCK. The master
+# changes MOSI after falling SCK, so its budget counts from the falling edge and
+# leaves 5 ns before the sampling edge at 20 MHz.
+set_input_delay -clock spi_clk -clock_fall -max 20.0 [get_ports spi_mosi]
+set_input_delay -clock spi_clk -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_clk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 

@@ -97,9 +97,9 @@ The board times each port against its own clock at the chip's pins. The budgets 
      - each output changes no earlier than the tx_clk edge that launches it and settles at least 4.0 ns before the next one, which the frame processor samples
      - setup slack 2.561 ns (slow), 3.779 ns (typical), 4.436 ns (fast), hold slack +1.194 ns (slow), +0.528 ns (typical), +0.208 ns (fast)
    * - spi_mosi
-     - rising spi_sck
-     - changes no earlier than a rising edge and settles at most 20 ns after it
-     - setup slack 27.2 ns (slow), hold slack +0.14 ns (fast)
+     - falling spi_sck
+     - changes no earlier than a falling edge and settles at most 20 ns after it, 5 ns before the rising edge that samples it
+     - setup slack 2.16 ns (slow), hold slack +25.13 ns (fast), on R12's final database with the corrected constraint (below)
    * - spi_csn
      - rising spi_sck
      - falls at least 20 ns before the first rising edge of a frame
@@ -119,7 +119,25 @@ The board times each port against its own clock at the chip's pins. The budgets 
 
 Each tx output passes through a delay cell (sg13g2_dlygate4sd3_1) in front of its pad, which holds it after the tx_clk edge. At the fast corner the earliest of them, tx_valid, changes about 220 ps after tx_clk rises at the pins in R12. After the 50 ps of hold uncertainty and the 38 ps that sign-off credits back for the clock path that both edges share, that leaves +0.208 ns of hold slack. A frame processor that needs a longer hold time at its pins must get it from the board (for example a tx_clk trace a little shorter than the data traces).
 
-Note that a mode 0 SPI master that changes MOSI at the falling edge does so 25 ns after the rising edge at 20 MHz, which is later than the 20 ns budget. How much later the chip could take MOSI has not been reported, so such a master is outside what R12 shows.
+A mode 0 SPI master changes MOSI after the falling spi_sck edge, so the MOSI budget counts from that edge. R12 was built and signed off with the budget counted from the rising edge, which assumes that MOSI settles 30 ns before the sampling edge rather than 5 ns. We therefore timed spi_mosi again on R12's final database with the corrected constraint, with scripts/port_slack.tcl in one OpenROAD session per corner. Each session reads the func constraints, sign-off's extracted parasitics of that corner and the kit's Liberty views of the cells, pads and SRAMs, and it times with propagated clocks and on-chip variation as sign-off does. The script takes the corner, the database and the SPEF from the variables CORNER, ODB and SPEF, and the port from PORT (spi_mosi by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+   * - slow
+     - +2.156 ns
+     - +25.397 ns
+   * - typical
+     - +2.870 ns
+     - +25.216 ns
+   * - fast
+     - +3.275 ns
+     - +25.128 ns
+
+The worst setup path ends at u_core.u_spi.request_address[0] and the worst hold path at u_core.u_spi.request_data[0], at every corner. Both pass through the pad and a hold delay cell (hold17602, sg13g2_dlygate4sd3_1, 0.91 ns at the slow corner) that hold repair inserted for the old budget. At the slow corner the chip needs MOSI at its pin 2.84 ns before the rising edge, so a master that meets the 20 ns budget at a 50% duty cycle is inside what R12 shows. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) rather than the kit's (0.1.4), and with that copy the same sessions give slacks 9 to 21 ps larger. Sign-off itself has not been run with the corrected constraint.
 
 Supplies and IR drop
 --------------------

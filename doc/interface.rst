@@ -28,7 +28,7 @@ Pads
      - in
      - 1 each
      - N
-     - spi_clk (spi_sck, 20 MHz), 20 ns
+     - spi_clk (spi_sck, 20 MHz), 20 ns, spi_mosi from falling spi_sck
    * - spi_miso
      - out
      - 1
@@ -101,7 +101,7 @@ The two error banks are shared by alternate codewords, so the output of codeword
 SPI port
 --------
 
-The SPI port is mode 0: spi_csn low frames a transfer, spi_mosi is sampled on rising spi_sck edges, and spi_miso changes after rising edges. Each frame starts with a header byte, most significant bit first: bit 7 is 1 for a read and 0 for a write, bits 6 to 0 are the register address.
+The SPI port is mode 0: spi_csn low frames a transfer, spi_mosi is sampled on rising spi_sck edges, and spi_miso changes after rising edges. The master changes spi_mosi after falling edges, and each bit must settle within 20 ns of the falling edge, which at 20 MHz is 5 ns before the rising edge that samples it. The first bit must settle at least 5 ns before the first rising edge. Each frame starts with a header byte, most significant bit first: bit 7 is 1 for a read and 0 for a write, bits 6 to 0 are the register address.
 
 * A write frame sends 16 data bits after the header, most significant first. The write happens after the 24th rising edge. Further edges until CSN rises are ignored. A frame with fewer than 24 edges writes nothing.
 * A read frame has a turnaround byte after the header (8 edges, MOSI ignored), then 16 data bits. The chip drives data bit 15 after the 16th rising edge and the next bits after the following edges, so that the master samples bit 15 at the 17th rising edge and bit 0 at the 32nd. The value read is the register's value a few core cycles after the header's 8th edge.
