@@ -247,6 +247,17 @@ awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" \
     }
     next
   }
+  $1 == "without_parasitics" {
+    if (run == "workload") {
+      if ($2 != "partial") listed++
+      if ($2 == "unconnected" || $2 == "pad") {
+        explained[$2]++
+      } else if (++faults <= 10) {
+        fault_names = fault_names sprintf("\n  %s (%s)", $3, $2)
+      }
+    }
+    next
+  }
   { value[run, $1] = $2 }
   END {
     failed = 0
@@ -274,9 +285,11 @@ awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" \
     }
     nets = value["workload", "nets"]
     drivers = value["workload", "unannotated_drivers"]
-    result = (nets > 0 && drivers <= 0.05 * nets) ? "PASS" : "FAIL"
+    result = (nets > 0 && drivers <= 0.05 * nets && listed == drivers && faults == 0) ? "PASS" : "FAIL"
     if (result == "FAIL") failed = 1
     printf "\nParasitics missing on %d of %d nets: %s\n", drivers, nets, result
+    printf "  %d unconnected outputs, %d pad bond nets, %d of another kind%s\n", explained["unconnected"], \
+      explained["pad"], faults, fault_names
     result = (srams > 0 && sram_unannotated == 0 && sram_toggles == 0 && sram_high == 0) ? "PASS" : "FAIL"
     if (result == "FAIL") failed = 1
     printf "SRAM enables while idle: %d macros, %.0f A_MEN toggles, %.1f ns high: %s\n", srams, sram_toggles, \

@@ -49,10 +49,50 @@ report_power -digits 4
 
 # Nets whose driver has no parasitics, as the check on the SPEF
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set parasitic_report [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $parasitic_report -> unannotated_drivers]} {
   error "no parasitic annotation report"
+}
+
+# Only two kinds of driver may lack parasitics, because neither has a wire to extract. An unconnected
+# output (a dummy load of the clock tree) drives nothing, and Liberty gives its internal power at no
+# load. A pad's bond net joins the port, the bond pad and the pad cell by abutment, so its only load
+# is pin capacitance and the board's set_load. Any other driver, and every partly annotated one, is a
+# fault of the SPEF.
+set block [ord::get_db_block]
+set unannotated {}
+set partial 0
+foreach line [split $parasitic_report \n] {
+  if {[string match "Found * partially unannotated drivers." $line]} {
+    set partial 1
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set kind [expr {$partial ? "partial" : "other"}]
+  set split [string last / $name]
+  if {$split < 0} {
+    set terminal [$block findBTerm $name]
+  } else {
+    set instance [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set terminal [expr {$instance eq "NULL" ? "NULL" : [$instance findITerm [string range $name [expr {$split + 1}] end]]}]
+  }
+  if {!$partial && $terminal ne "NULL"} {
+    set net [$terminal getNet]
+    if {$net eq "NULL"} {
+      set kind unconnected
+    } elseif {[$net getWire] eq "NULL" && [llength [$net getBTerms]] > 0} {
+      set kind pad
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isPad] && [$master getType] ne "COVER"} {
+          set kind other
+        }
+      }
+    }
+  }
+  lappend unannotated $kind $name
 }
 
 # Each group comes as internal, switching, leakage and total
@@ -76,6 +116,9 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts $result "nets [llength [get_nets *]]"
 puts $result "unannotated_drivers $unannotated_drivers"
+foreach {kind name} $unannotated {
+  puts $result "without_parasitics $kind $name"
+}
 puts $result "pins $pins"
 puts $result "annotated_pins $annotated"
 
