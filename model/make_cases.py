@@ -35,33 +35,38 @@ def record_from(word, gap=0):
 
 
 # Error patterns over the sorter's 12 least reliable positions and a few
-# positions above them. The first line of each names the trial meant to win
-# with the default erasure counts.
+# positions above them. The first line of each names the trial that wins most
+# often with the default erasure counts (0, 6 and 12). The trial with 12
+# erasures also wins some words with another codeword of lower sum, so the
+# model decides every expected result.
 
 def few_errors(rng, n):
-    """Trial 0: at most 8 errors, all trials that decode find the same word."""
+    """Trial 0: at most 8 errors, up to 4 of them among the 12 least reliable."""
     slots = rng.sample(range(12), rng.randint(0, 4))
     return patterns.erasure_pattern(rng, n, slots, rng.randint(0, min(4, 8 - len(slots))))
 
 
 def four_erased(rng, n):
-    """Trial 1: the 4 least reliable in error and 5 or 6 more outside them."""
+    """Trial 1: 9 or 10 errors, the 4 least reliable among them. Trial 1 corrects
+    it unless 6 errors lie outside its 6 erasures, and about one word in five fails."""
     slots = list(range(4)) + rng.sample(range(4, 12), rng.randint(0, 2))
     return patterns.erasure_pattern(rng, n, slots, rng.choice((5, 6)) - (len(slots) - 4))
 
 
 def eight_erased(rng, n):
-    """Trial 2: the 8 least reliable in error and 3 or 4 more outside them."""
+    """Trial 1: 11 or 12 errors, the 8 least reliable among them. Trial 1 corrects
+    the words of 11 errors, and about a quarter of the words fail."""
     slots = list(range(8)) + rng.sample(range(8, 12), rng.randint(0, 1))
     return patterns.erasure_pattern(rng, n, slots, rng.randint(3, 4) - (len(slots) - 8))
 
 
 def twelve_erased(rng, n):
-    """Trial 3: 8 of the 12 least reliable in error and 1 or 2 more outside them."""
+    """Trial 2: 8 of the 12 least reliable in error and 1 or 2 more outside them."""
     slots = rng.sample(range(8), 4) + list(range(8, 12))
     return patterns.erasure_pattern(rng, n, slots, rng.randint(1, 2))
 
 
+# Four classes in turn for three trials, aimed at trials 0, 1, 1 and 2
 MIXED = (few_errors, four_erased, eight_erased, twelve_erased)
 
 

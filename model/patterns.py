@@ -89,8 +89,8 @@ def erasure_pattern(rng, n, sorted_slots, other_errors):
 
 def length_degree_case(rng, n=255, attempts=200):
     """Word on which the 12-erasure trial ends with L = 14 but a locator of
-    degree 13 and 13 roots, and which no trial with the default erasure
-    counts decodes."""
+    degree 13 and 13 roots, and which the trials with 0 and 6 erasures do
+    not decode either."""
     for _ in range(attempts):
         codeword = random_codeword(rng, n)
         reliabilities = erasure_profile(rng, n)
@@ -119,7 +119,7 @@ def length_degree_case(rng, n=255, attempts=200):
         trial = model.trial_decode(received, reliabilities, n, 12)
         if (trial.length, trial.degree, trial.roots) != (14, 13, 13):
             continue
-        if all(model.trial_decode(received, reliabilities, n, e).fail for e in (0, 4, 8)):
+        if all(model.trial_decode(received, reliabilities, n, e).fail for e in (0, 6)):
             return codeword, received, reliabilities
     raise RuntimeError("no length-versus-degree case found")
 
