@@ -3,7 +3,7 @@ Verification
 
 The chip testbench (tb/gomelo_tb.sv, module gomelo_tb) checks Gomelo-RSD at its pads against the interface specification. It was written from the specification and the vector files alone, without the RTL, and it reaches the design only through the ports of gomelo_chip. The expected symbols come from the vector files in tests/cases, which the reference model writes (see "Reference model and vectors"). The testbench works out the rest itself from the interface rules as it drives the pads: the release edge of every codeword, which codewords are dropped or discarded, and the value of every counter.
 
-Each run is one scenario, picked with +test=NAME, and ends in BENCH PASS or BENCH FAIL. The core clock period comes from +period_ns (7.518 ns by default). make bench builds the testbench with Verilator, runs all twelve runs and prints a verdict line for each.
+Each run is one scenario, picked with +test=NAME, and ends in BENCH PASS or BENCH FAIL. The core clock period comes from +period_ns (7.518 ns by default). make bench builds this testbench and the extra testbench (see "Extra testbench") with Verilator, runs the twelve runs of the first and the run of the second, and prints a verdict line for each.
 
 How the testbench works
 -----------------------
@@ -96,6 +96,47 @@ The end of the resets run aims CORE_RESET at the select decision itself. TRIAL_E
 
 Because rx_clk and core_clk are unrelated, the decision would move by a core cycle from one codeword to the next. The testbench therefore starts every codeword so that its last symbol is taken 1.0 to 1.25 ns after a core_clk edge, and equal offsets then meet the same core cycle. At 7.518 ns the search takes eight attempts and ends between 428 (not counted) and 429 (counted). Every attempt adds one to DISCARDED, which is checked at the end of the run.
 
+Extra testbench
+---------------
+
+The chip testbench is locked for the release, so a test that a mutant calls for after that goes into a second testbench of the same top, tb/extra/gomelo_extra_tb.sv (module gomelo_extra_tb). Sign-off runs it as an extra bench in the coverage and mutant checks, but a release run counts only the chip testbench. It drives and judges the pads as the chip testbench does, with the same clocks, reset, rx driver, tx monitor and SPI master, and reads its vectors from tests/extra in the format of tests/cases. tb/extra/make_extra_cases.py writes them from the reference model (make extra-cases).
+
+It exists for mutant 4 of the release 1.2 draw. Since release 1.2 each receive bank captures the upper byte of a read, which holds the reliability, only for broadcast reads. With that capture lost in recv_bank4, every reliability sum of a codeword in bank 4 is 0 and the lowest enabled trial that did not fail wins. The model finds only 3 of the 113 accepted words of tests/cases that would leave differently with every sum equal, and none of them is written to bank 4 in the chip testbench's runs, so the mutant survived them.
+
+Every word of reliability_sums.hex lies between two codewords C and C' that differ in 17 positions (a minimum-weight codeword). Two trials decode it to different codewords, and the reliabilities give the higher trial the lower sum. The default erasure counts (0, 6 and 12) apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Kind
+     - Received word
+     - Trials
+   * - trial 1 over trial 0
+     - C with the 8 symbols of C' on 8 of the 17 positions, at reliability 3 to 7. The other 9 are at reliability 0 or 1
+     - 0 finds C (sum 24 or more), 1 and 2 find C' (sum 9 or less)
+   * - trial 2 over trial 0
+     - as above, but 3 of the 9 and 3 correct symbols elsewhere are at reliability 0 and the other 6 at 1, so that only 3 of the 9 are among the 6 least reliable
+     - 0 finds C, 1 fails, 2 finds C' (sum 6)
+   * - trial 2 over trial 1
+     - 8 symbols of C' and one error outside both supports, so the word is 9 symbols from C and 10 from C'. The error outside, 3 of the 8 and 2 of the 9 are at reliability 0, six more of the 9 at 1
+     - 0 fails, 1 finds C with 5 errors beside its 6 erasures (sum 25 or more), 2 finds C' with one error beside its 12 (sum 8 to 10)
+
+The generator keeps a word only when the model picks the intended trial and the lowest enabled trial that did not fail would put out another word, so any loss of the reliabilities on the way to the sums changes tx.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Findings
+   * - reliability_sums
+     - reliability_sums.hex, 18 words back to back at n = 255 in the reset configuration, the three kinds in turn, so that each receive bank gets one of each
+     - ID after rst_n, every symbol and tx_fail, exact L_rx(n), tx idle between codewords, all 18 codewords out, DECODED, FAILED and OVERRUN
+     - mutant 4 of release 1.2
+
 Figures
 -------
 
@@ -111,11 +152,11 @@ The specification requires that no SRAM is enabled while idle, and the macro wra
 Mutants and coverage
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when some run fails. The draw follows the RTL, so it changed with the three RTL changes after the freeze (the CODE_LENGTH acknowledge, the sorter gate, and the per-entry gates of the skid buffer and the tx release stamps). In a sign-off run of the checks lock, design, bench, coverage and mutants on the present RTL, the runs above catch 27 of the 30 (90%, the bar is 85%) and 14 of the 20 (70%, the bar is 70%). In earlier draws three survivors led to the checks added last. A last-symbol detector that ignored rx_sof let a codeword cut in the slot of its n-th symbol through, and a count of codewords in flight that was wrong on every other rx cycle gave DISCARDED counts after a reset with nothing in flight. A select decision that lost its reset stayed valid for one cycle into a datapath reset, after the fail flag had been cleared, so a codeword that no trial decoded was counted in DECODED. The reset sweep at the end of the resets run catches it at 428 core cycles.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when some run fails. The draw follows the RTL, so it changed with the three RTL changes after the freeze (the CODE_LENGTH acknowledge, the sorter gate, and the per-entry gates of the skid buffer and the tx release stamps) and again with the clock gating of release 1.2. In a sign-off run of lock, design, bench, coverage and mutants on the release-1.2 working tree, the chip testbench and the extra testbench together catch 26 of the 30 (86.7%, the bar is 85%) and 14 of the 20 (70%, the bar is 70%). The chip testbench alone catches 25 of the 30 (83.3%) and the same 14 of the 20. Only the chip testbench counts in a release run, so there the draw over all modules is still one mutant short of its bar.
 
-We read each of the nine survivors of the present draw against the RTL and the specification. None of them changes what the ports can show in functional use, so no run was added for them. Four hold a clock gate open, and the testbench cannot see power. Mutant 103 only lengthens the key equation. We counted it with a probe in a copy of the RTL, which is not part of the testbench.
+In earlier draws three survivors led to the checks added last. A last-symbol detector that ignored rx_sof let a codeword cut in the slot of its n-th symbol through, and a count of codewords in flight that was wrong on every other rx cycle gave DISCARDED counts after a reset with nothing in flight. A select decision that lost its reset stayed valid for one cycle into a datapath reset, after the fail flag had been cleared, so a codeword that no trial decoded was counted in DECODED. The reset sweep at the end of the resets run catches it at 428 core cycles. In the release 1.2 draw, mutant 4 (recv_bank4 never captures the reliability byte) led to the extra testbench, whose run fails on each of its three words in that bank.
 
-In the sign-off run of R12 (runs/r12_signoff.rst), on the same RTL and the same draw, mutant 91 was caught too: 27 of the 30 and 15 of the 20 (75%), with the other eight survivors as in the table. Why mutant 91 is caught there and not in the earlier run was not looked into.
+We read each of the nine survivors of the present draw against the RTL and the specification. Eight of them change nothing at the ports in functional use. Four hold a clock gate open, and the testbenches cannot see power. Mutant 5 changes the ports, but only for an rx_sof inside the 300 ns after a CODE_LENGTH write, where the interface specification allows either n, so no expected result taken from the specification can tell it from the RTL. Mutants 5 and 18 were also run in a probe testbench outside the project, against sign-off's mutated design of the release-1.2 working tree. Its results are in their rows below.
 
 .. list-table::
    :header-rows: 1
@@ -124,29 +165,32 @@ In the sign-off run of R12 (runs/r12_signoff.rst), on the same RTL and the same 
    * - Mutant
      - Change
      - Why the ports cannot show it
-   * - 14
-     - the test pin of the clock gate of rx FIFO entry 6 is tied low
-     - the pin acts only with scan_en high, which is 0 in functional use. The RTL has no scan chains and ties scan_out to 0, and the scan shift script shifts every chain of the netlist with scan_en high
-   * - 17
+   * - 1
+     - byte 2 of the write data register of error_bank0 loses its reset
+     - the byte is loaded by every write whose data differs from it, so A_DIN is right on every write whatever the byte held before. Between writes A_WEN is low and the macro ignores A_DIN, and MBIST writes through A_BIST_DIN
+   * - 5
+     - the rx side takes the CODE_LENGTH offer at every rx edge, not only once the offer's toggle has crossed
+     - the register file changes the offer only after the rx side has acknowledged the previous one, and the toggle reaches the rx side two or three rx edges later. The new n therefore applies a few tens of ns earlier, inside the 300 ns window. The probe saw the mutant take the new n for some rx_sof 15 to 30 ns after the write's last data edge, where the RTL takes it from 35 ns on. After the window both hold the same n
+   * - 18
      - the SPI front end sets its write flag at every rising edge that is not the 8th of a read, rather than only at the 24th of a write
-     - the flag is still right at the edge that toggles the request. The register file takes it only in the core cycle in which the synchronized toggle arrives, at most three core cycles (23 ns) after that edge, and the next rising edge comes at least 50 ns later at the rated 20 MHz
+     - the flag is still right at the edge that toggles the request. The register file takes it only in the core cycle in which the synchronized toggle arrives, at most three core cycles (23 ns) after that edge, and the next rising edge comes at least 50 ns later at the rated 20 MHz. The probe wrote ERASURES, read TRIAL_ENABLE twice and read CONTROL, with the same values as the RTL
    * - 23, 91, 102
      - a root gate held open (select and output stage, pipeline, receive stage)
      - clocked while idle, the flops behind each gate keep their values or take values that are used only together with a valid flag, which stays low. The pipeline busy flag also feeds the idle assertion of the SRAM wrappers, which reaches no port. Only the power changes
    * - 92
      - the Chien-Forney stage of trial 2 stays busy after its first codeword, so its gate never closes
      - the stage then also runs on codewords for which trial 2 is disabled. Its result_enabled is 0 for them, so select ignores its fail flag and sum, and the output stage reads only the winner's error byte. The next codeword for which trial 2 is enabled reloads the terms, the root count and the sum at its first word
-   * - 101
+   * - 100
      - the Forney output flag of trial 2 loses its reset
      - the flag acts only together with the last flag or a nonzero error value, and both are reset. Under the reset the stage gate closes, and the first edge after the next start loads the flag from the reset pipeline before either of them can change
+   * - 101
+     - the first flag of the broadcast loses its reset
+     - the trials and their Chien-Forney stages take the flag only together with broadcast_valid, which is reset. The delay line reloads it at the first handover after the reset, long before the first broadcast word
    * - 103
      - in the scaling of trial 2, the pass for bit 3 of the degree starts at group 0 instead of group 2
      - groups 0 and 1 hold degrees 0 to 7, which have bit 3 clear, so the two extra steps load nothing. The key equation ends two cycles later, 150 instead of 148 core cycles after k_start at 0 erasures, the longest case, which is inside its 160. The registers run decodes with trial 2 alone at 0 erasures
-   * - 109
-     - the trial result of trial 2 is taken on the last flag without the valid flag
-     - the last flag moves beside the valid flag through the same reset flops, so it is never high without it and the change is equivalent
 
-In the same sign-off run, all runs together cover 1198 of 1205 lines (99.42%) and 414 of 422 branches (98.10%), against 90% each. The frames of 40 edges were added for the one point that the ports could reach, an SPI edge count that stops at 32. The remaining points cannot be reached from the ports in functional use.
+In the same sign-off run, all runs together cover 1246 of 1253 lines (99.44%) and 434 of 443 branches (97.97%), against 90% each. The chip testbench alone covers the same points, which is what a release run counts. The frames of 40 edges were added for the one point that the ports could reach, an SPI edge count that stops at 32. The remaining points cannot be reached from the ports in functional use.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +208,8 @@ In the same sign-off run, all runs together cover 1198 of 1205 lines (99.42%) an
      - the schedule proof shows that every first symbol is in the tx FIFO before its release at the rated clocks
    * - test_mode arms of the reset synchronizers and of the SPI frame reset
      - test_mode is high only in scan shift, which the scan shift script runs on the netlist
+   * - input-rule count at a rejected last symbol once it has saturated
+     - the count's gate opens only at a last symbol or while it runs, and a saturated count (1023) meets both parts of the input rule, since the output of the previous codeword ends at most 655 rx cycles after its last symbol
 
 Limits
 ------
@@ -173,3 +219,5 @@ The testbench does not check where inside its 150 ns window a reset acts, nor th
 The run length_stop writes CODE_LENGTH while rx_clk is stopped. It sends a codeword of shortened.hex at n = 100, stops rx_clk, writes 226 and then 33, reads CODE_LENGTH back, restarts rx_clk and sends a 33-symbol codeword 300 ns after the restart, which must decode and leave on tx. Before the acknowledge was added to the CODE_LENGTH handshake, the two writes cancelled out in the toggle, the rx side stayed at n = 100, and the run failed with "record 1: tx_valid low at symbol 0 of 33" (the first RTL change after the freeze fixed this, see the README). An rx side that takes the held value once two consecutive rx_clk samples of it agree also passes the run, so the run tests the rule and not one implementation.
 
 Every check was seen to fail once. The testbench was rebuilt with one expectation changed at a time (the L_rx offset, the tx_sof position, each counter, both input rules, the throughput limit, the abandonment point, the race expectations, a register value, the MBIST result, the CSN abort, the rst_n edge count, the MISO level, tx_clk, the reset deadline, its own scheduling guards and the watchdog), and the vector files were corrupted (an expected symbol, an expected tx_fail, a drop flag, a record header, a missing file). The checks added for the mutants were treated the same way: one more DISCARDED after the idle resets, a codeword cut in the slot of its n-th symbol taken as complete, a wrong value after the frames of 40 edges, a MISO data window one edge short, 12 erasures in the single-trial rotation, the two ends of the reset sweep exchanged, FAILED expected two higher during the sweep, and the sweep's discards left out of DISCARDED. The DECODED check of the sweep was seen to fail on the select decision without its reset. Each change made its run print BENCH FAIL.
+
+The checks of the extra testbench were seen to fail once in the same way, each against the release-1.2 working tree. Copies of the RTL had recv_bank4's reliability capture disabled (mutant 4 by hand), the L_rx offset one higher, another chip ID, an input rule of 300 rx cycles and MISO high before the 4th edge of every frame. The vector file had one expected symbol changed, one expected tx_fail set, one record header broken, one record shortened to 254 symbols, or was missing. Copies of the testbench had its watchdog at 20 us and OVERRUN expected at 1. Each made the run print BENCH FAIL, and the run passes on the RTL. The rx model's own guards against an rx_sof inside a codeword and against a driver out of step, and the check of MISO between frames, were not made to fail.
