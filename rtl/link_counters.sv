@@ -1,6 +1,6 @@
 // OVERRUN and DISCARDED counts on rx_clk, held as Gray codes for the register file
 module link_counters (
-  input  logic       scan_en = 1'b0,
+  input  logic       scan_en,
   input  logic       clk,
   input  logic       rst_n,
   input  logic       sof_accepted,

@@ -6,7 +6,7 @@
 module rx_link
   import gomelo_pkg::*;
 (
-  input  logic        scan_en = 1'b0,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,

@@ -122,6 +122,7 @@ module tb_counter_reads;
   );
 
   link_counters u_counters (
+    .scan_en(1'b0),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .sof_accepted(sof_accepted),

@@ -30,6 +30,7 @@ module tb_link_counters;
   always #5.0 clk = !clk;
 
   link_counters u_dut (
+    .scan_en(1'b0),
     .clk(clk),
     .rst_n(rst_n),
     .sof_accepted(sof_accepted),

@@ -66,6 +66,7 @@ module tb_rx_link;
   logic        overrun;
 
   rx_link u_dut (
+    .scan_en(1'b0),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .datapath_rst_n(rx_datapath_rst_n),

@@ -126,6 +126,7 @@ module tb_spi_registers;
   );
 
   link_counters u_counters (
+    .scan_en(1'b0),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .sof_accepted(sof_accepted),

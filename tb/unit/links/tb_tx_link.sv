@@ -77,6 +77,7 @@ module tb_tx_link;
   logic        overrun;
 
   rx_link u_rx_link (
+    .scan_en(1'b0),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .datapath_rst_n(rx_datapath_rst_n),
@@ -168,6 +169,7 @@ module tb_tx_link;
   logic [7:0] discarded_count_gray;
 
   link_counters u_counters (
+    .scan_en(1'b0),
     .clk(rx_clk),
     .rst_n(rx_rst_n),
     .sof_accepted(sof_accepted),
