@@ -80,15 +80,38 @@ puts "clock tree: [llength $tree_buffers] core_clk buffers of the tree builder r
 estimate_parasitics -placement
 
 # New tree on each net, from the loads upwards, leaf gates first. Leaves drive
-# at most eight clock pins through sg13g2_buf_2, the levels above use
-# sg13g2_buf_4, and the slew repair further down upsizes the long ones.
-# Loads of one net that reach their flops through different numbers of gates
-# and buffers get subtrees of their own, with buffers on top of the shorter
-# ones, so that every flop below a net is the same number of stages away.
-set ::clock_tree_fanout 8
-set ::clock_tree_leaf_span [expr {150 * $units}]
+# at most seven clock pins within 80 um through sg13g2_buf_2, and the levels
+# above use sg13g2_buf_4; the slew repair further down upsizes the long ones. Seven and not eight leave one load for an antenna diode under
+# the kit's fanout limit. A net's loads that reach their flops through fewer
+# gates and buffers get a subtree of their own with buffers on top, so that
+# every flop below a net is the same number of stages away.
+set ::clock_tree_fanout 7
+set ::clock_tree_leaf_span [expr {140 * $units}]
 set ::clock_tree_added 0
 set ::clock_tree_padding 0
+
+proc clock_tree_span {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of at most the fanout, halved again while wider than the span limit
+proc clock_tree_groups {items count limit} {
+  set groups {}
+  foreach group [clock_tree_split $items $count] {
+    if {[llength $group] > 1 && [clock_tree_span $group] > $limit} {
+      set groups [concat $groups [clock_tree_groups $group 2 $limit]]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
 
 proc clock_tree_insert {net_name items cell} {
   global clock_tree_added
@@ -111,25 +134,24 @@ proc clock_tree_insert {net_name items cell} {
 }
 
 # Levels of buffers over loads that sit on net_name, until at most the fanout
-# remain (or one, when single is set); returns the remaining loads and levels
+# remain (or one, when single is set); returns the remaining loads and levels.
+# A gate drives its clock pins straight only when there are two at most, close together.
 proc clock_tree_levels {net_name loads single} {
   global clock_tree_fanout clock_tree_leaf_span
   set level 0
-  while {[llength $loads] > 1} {
-    set xs {}
-    set ys {}
-    foreach item $loads {
-      lappend xs [lindex $item 1]
-      lappend ys [lindex $item 2]
+  while {[llength $loads] > 1 || ($level == 0 && !$single)} {
+    set span [clock_tree_span $loads]
+    if {$level == 0 && !$single && [llength $loads] <= 2 && $span <= $clock_tree_leaf_span / 2} {
+      break
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {!$single && [llength $loads] <= $clock_tree_fanout && ($span <= $clock_tree_leaf_span || $level > 0)} {
+    if {$level > 0 && !$single && [llength $loads] <= $clock_tree_fanout} {
       break
     }
     set count [expr {max(1, ([llength $loads] + $clock_tree_fanout - 1) / $clock_tree_fanout)}]
     set cell [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+    set limit [expr {$level == 0 ? $clock_tree_leaf_span : 1e12}]
     set next {}
-    foreach group [clock_tree_split $loads $count] {
+    foreach group [clock_tree_groups $loads $count $limit] {
       lappend next [clock_tree_insert $net_name $group $cell]
     }
     set loads $next
@@ -182,4 +204,21 @@ proc clock_tree_net {net} {
 }
 
 set core_stages [clock_tree_net $core_net]
+
+# The pad drives one sg13g2_buf_16 at the core edge, which drives another at
+# the middle of the top buffers, so that no long wire hangs on the pad
+set core_name [$core_net getName]
+set tops {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tops [clock_tree_load $iterm]
+  }
+}
+set middle [clock_tree_insert $core_name $tops sg13g2_buf_16]
+lassign [[[$block findInst pad_core_clk] findITerm p2c] getAvgXY] found pad_x pad_y
+set core [$block getCoreArea]
+set edge_x [expr {min(max($pad_x, [$core xMin] + 20 * $units), [$core xMax] - 20 * $units)}]
+set edge_y [expr {min(max($pad_y, [$core yMin] + 20 * $units), [$core yMax] - 20 * $units)}]
+clock_tree_insert $core_name [list [list [lindex $middle 0] $edge_x $edge_y]] sg13g2_buf_16
+incr core_stages 2
 puts "clock tree: $::clock_tree_added buffers on core_clk, $::clock_tree_padding of them padding, $core_stages stages from the pad to the deepest flop"

@@ -16,11 +16,12 @@ export CAP_MARGIN = 20
 # load (R07), so it gets sg13g2_buf_4 and sg13g2_buf_2 on the sink clusters
 # (P3). Its binary tree puts about one buffer on every two loads, and its
 # dummy loads balance the clusters at the cost of 261 more cells that toggle
-# on every edge (R12), so they are left out, and buffers on long wires come
-# every 200 um instead of 100. flow/clock_tree.tcl then rebuilds the core_clk
-# part, which is most of the tree, with eight loads a buffer.
+# on every edge (R12), so they are left out. flow/clock_tree.tcl then
+# rebuilds the core_clk part, which is most of the tree, with seven loads a
+# buffer. The rx_clk part keeps buffers every 100 um, as in R12, because the
+# tx hold margin rests on its depth to the tx launch flops.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 200 -buf_list {sg13g2_buf_4} -sink_clustering_buffer sg13g2_buf_2 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4} -sink_clustering_buffer sg13g2_buf_2 \
   -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GOMELO_ROOT)/flow/post_cts.tcl

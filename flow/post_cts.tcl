@@ -44,86 +44,108 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock gate buffers: $gate_buffers"
 estimate_parasitics -placement
 
-# Clock buffers on long wires
-# A tree of sg13g2_buf_4 leaves a few nets that a small buffer cannot drive:
-# the rx_clk port registers of the west and east edges on one net, the branch
-# to the tx_clk pad and the leaves of error_bank0 (R08: up to 223 ps at the
-# clock pins at the typical corner, against sign-off's 150). A tree buffer
-# with a load pin above 0.18 ns of slew at the slow corner becomes
-# sg13g2_buf_8. The slew is taken at the loads, since on a long wire the
-# driver's own output slew stays low.
-set upsized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match clk* [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4}} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+# Clock slew repair, run on the tree and again once detailed placement has
+# moved its buffers (release 1.2 tree stage: three rx_clk loads ended at
+# 165 ps at the typical corner after legalization)
+set ::clock_repeaters 0
+proc clock_slew_repair {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  # Clock buffers on long wires
+  # A tree of sg13g2_buf_4 leaves a few nets that a small buffer cannot drive:
+  # the rx_clk port registers of the west and east edges on one net, the branch
+  # to the tx_clk pad and the leaves of error_bank0 (R08: up to 223 ps at the
+  # clock pins at the typical corner, against sign-off's 150). A tree buffer
+  # with a load pin above 0.18 ns of slew at the slow corner becomes
+  # sg13g2_buf_8. The slew is taken at the loads, since on a long wire the
+  # driver's own output slew stays low.
+  # An upsized buffer loads the one above it more, so the pass repeats until nothing changes.
+  set upsized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clk* [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4}} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+      }
+      if {$worst > 0.18} {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+        incr changed
+      }
+    }
+    incr upsized $changed
+    estimate_parasitics -placement
+    if {$changed == 0} {
+      break
     }
   }
-  if {$worst > 0.18} {
-    replace_cell [get_cells [$inst getName]] sg13g2_buf_8
-    incr upsized
-  }
-}
-puts "clock buffers upsized: $upsized"
-estimate_parasitics -placement
+  puts "clock buffers upsized: $upsized"
+  estimate_parasitics -placement
 
-# Loads still above 0.2 ns behind an sg13g2_buf_8 lie far from it (R09: three
-# rx_clk gates 530 um away, 182 ps at typical), so the wire gets a repeater
-# halfway. Nets that feed anything but clock pins, such as the tx_clk branch
-# that tx_balance.tcl has matched to the tx data, are left alone.
-set repeaters 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match clk* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set worst 0.0
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  set clock_pins_only 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  # Loads still above 0.18 ns behind an sg13g2_buf_8 lie far from it (R09: three
+  # rx_clk gates 530 um away, 182 ps at typical), so the wire gets a repeater
+  # halfway. Nets that feed anything but clock pins, such as the tx_clk branch
+  # that tx_balance.tcl has matched to the tx data, are left alone.
+  set repeaters 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clk* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
       continue
     }
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
-      set clock_pins_only 0
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
     }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lappend pins $pin
-    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    set worst 0.0
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set clock_pins_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set clock_pins_only 0
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend pins $pin
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {!$clock_pins_only || $worst <= 0.18} {
+      continue
+    }
+    lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+    set count [llength $pins]
+    set location [list [expr {($sum_x / $count + $driver_x) / 2.0 / $units}] [expr {($sum_y / $count + $driver_y) / 2.0 / $units}]]
+    puts [format "clock net %s: %d loads at %.3f ns, repeater at (%.0f, %.0f)" [$net getName] $count $worst {*}$location]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clkrep_$::clock_repeaters -net_name clkrep_net_$::clock_repeaters
+    incr repeaters
+    incr ::clock_repeaters
   }
-  if {!$clock_pins_only || $worst <= 0.2} {
-    continue
-  }
-  lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
-  set count [llength $pins]
-  set location [list [expr {($sum_x / $count + $driver_x) / 2.0 / $units}] [expr {($sum_y / $count + $driver_y) / 2.0 / $units}]]
-  puts [format "clock net %s: %d loads at %.3f ns, repeater at (%.0f, %.0f)" [$net getName] $count $worst {*}$location]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
-    -location $location -buffer_name clkrep_$repeaters -net_name clkrep_net_$repeaters
-  incr repeaters
+  puts "clock repeaters: $repeaters"
+  estimate_parasitics -placement
 }
-puts "clock repeaters: $repeaters"
-estimate_parasitics -placement
+
+clock_slew_repair
 
 repair_timing_helper
 
+detailed_placement
+estimate_parasitics -placement
+clock_slew_repair
 detailed_placement
 check_placement -verbose
 global_connect
