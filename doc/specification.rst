@@ -188,6 +188,21 @@ tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an outpu
 
 In R08 the hold margin at fast was only +0.075 ns, because an sg13g2_buf_4 drove the branch to the tx_clk pad with a slow edge, which delayed that pad by about 0.13 ns. The tree stage now gives such a buffer sg13g2_buf_8, which moves tx_clk earlier; R12 has it.
 
+The clock trees are planned per domain. core_clk has about 4,300 clock pins behind up to three levels of clock gates, and its tree is built by the flow's own script (flow/clock_tree.tcl) rather than the tree builder, whose binary tree spent about one buffer on every two loads and up to nine levels below a leaf gate (R12: 1,982 cells for 4,251 pins, 1.97 to 3.97 ns of insertion at the slow corner). Every net, from the pad and from each gate, gets buffers with at most eight loads each, sg13g2_buf_2 at the leaves and sg13g2_buf_4 above. The loads of a net that reach their flops through fewer gates and buffers get a subtree of their own with buffers on top, so that every core_clk flop is the same number of stages (seven) from the pad. The tree stage then upsizes buffers on long wires and puts an sg13g2_buf_8 beside each weak gate. rx_clk (364 pins) and spi_sck (81) keep the tree builder's tree, without its dummy loads, because the tx_clk branch and the tx hold margins above rest on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Plan
+     - Tree stage of this release, slow corner, placement parasitics
+   * - core_clk
+     - seven stages to every flop, eight loads a buffer, spread under 1.6 ns
+     - 749 cells for 4,275 pins, insertion 2.19 to 3.78 ns
+   * - rx_clk
+     - tree builder, buffers every 200 um
+     - 177 cells for 364 pins, insertion 1.83 to 3.23 ns
+
 CODE_LENGTH lives in the core's register file, but the rx side needs n to find a codeword's last symbol and to compute its release. The register file therefore offers n to the rx side in a held register with a request toggle, and the rx side copies the offer once the toggle has crossed and answers with an acknowledge toggle. A new offer goes out only when the acknowledge has come back and the register differs from the last offer, so the held value never changes while the rx side may be sampling it, and the last value written always arrives, however many writes come while rx_clk is stopped. The rx side latches its copy once at each rx_sof, and it marks the last symbol in the rx FIFO. The core counts the symbols up to that mark and never reads CODE_LENGTH itself, so both sides always agree on n for every codeword.
 
 With both clocks running, one offer takes at most three rx cycles to be copied and three core cycles for its acknowledge to return. A write that meets an offer still in flight waits for that round trip and then needs one more crossing, about 100 ns in all at 100 MHz and 133 MHz, which stays inside the 300 ns that the interface allows.
@@ -236,7 +251,11 @@ Every flop becomes a scan flop (sg13g2_sdfrbpq_1) right after the floorplan, bef
 Clock gating and power
 ----------------------
 
-Payload customers buy the part for power that follows traffic. The core clock tree has root gates (clock_gate, around sg13g2_slgcp_1) for the receive stage, each trial, each trial's K and C stages, the select and output stage, the memories, the register file and the MBIST controller. Leaf gates sit below them on register groups that load together. The storage of both link FIFOs, the skid buffer of the output stage and the release stamps of the tx link are gated per entry, so a write toggles only the entry it writes. The sorter in the receive stage has its own gate, which opens only when a symbol goes into the list. Several stages use the same macro at different times, so the memories have a root gate of their own, enabled a cycle ahead by any stage's access request, and each macro a leaf gate that opens only in its access cycles and the capture cycle after a read. At least 85% of flops sit behind a gate.
+Payload customers buy the part for power that follows traffic. The core clock tree has root gates (clock_gate, around sg13g2_slgcp_1) for the receive stage, each trial, each trial's K and C stages, the select and output stage, the memories, the register file and the MBIST controller. Leaf gates sit below them on register groups that load together. The storage of both link FIFOs, the skid buffer of the output stage and the release stamps of the tx link are gated per entry, so a write toggles only the entry it writes. The sorter in the receive stage has its own gate, which opens only when a symbol goes into the list. Several stages use the same macro at different times, so the memories have a root gate of their own, enabled a cycle ahead by any stage's access request, and each macro a leaf gate that opens only in its access cycles and the capture cycle after a read.
+
+Below the root gates, a register that loads only on an event is clocked only on that event. In the rx link the framing registers load on symbols, the codeword length and latency on rx_sof, the release stamp and the previous end on last symbols, and the link counters on their events. The OVERRUN and DISCARDED synchronizers in the register file are clocked only for the first two cycles of an SPI request, and the answer waits for them (two core cycles later than a free-running synchronizer would allow). The macro wrappers take their write data only on writes (the error banks only where a byte changes), and capture a read byte by byte: the output stage's reads capture the winner's error byte and the receive symbol, the broadcast reads the reliability, and MBIST every byte. The output stage clocks its codeword registers on decisions and loads, and its request and stage attributes only when they change, and pipeline control clocks its delay line only when a bit of it changes. At least 85% of flops sit behind a gate.
+
+The full-load run plays workload.hex, 24 words that take four error classes in turn. On R12's netlist the heaviest single class measured (8 errors above the 12 least reliable positions, every trial's locator at full length) drew 1.77% more standard-cell power than the workload, and no class drew more than 2% more (run record "R12 full load by error-pattern class"). The macros drew up to 12% more in classes without failed words, so cells and macros together reached 3.3% more. The workload stays the full-load run.
 
 The targets are measured on the routed netlist with the bench's idle, one-trial and full-load runs: idle standard-cell power within 15% of full load, one-trial mode (one TRIAL_ENABLE bit set) at full rate within 50%, and no SRAM enabled while idle.
 

@@ -46,7 +46,9 @@ estimate_parasitics -placement
 
 # Clock slew repair, run on the tree and again once detailed placement has
 # moved its buffers (release 1.2 tree stage: three rx_clk loads ended at
-# 165 ps at the typical corner after legalization)
+# 165 ps at the typical corner after legalization). On wires the slow corner
+# is only about 15% slower than the typical one, so the limit at the slow
+# corner is 0.15 ns, against sign-off's 150 ps at the typical corner.
 set ::clock_repeaters 0
 proc clock_slew_repair {} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -55,7 +57,7 @@ proc clock_slew_repair {} {
   # the rx_clk port registers of the west and east edges on one net, the branch
   # to the tx_clk pad and the leaves of error_bank0 (R08: up to 223 ps at the
   # clock pins at the typical corner, against sign-off's 150). A tree buffer
-  # with a load pin above 0.18 ns of slew at the slow corner becomes
+  # with a load pin above 0.15 ns of slew at the slow corner becomes
   # sg13g2_buf_8. The slew is taken at the loads, since on a long wire the
   # driver's own output slew stays low.
   # An upsized buffer loads the one above it more, so the pass repeats until nothing changes.
@@ -77,7 +79,7 @@ proc clock_slew_repair {} {
           set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
         }
       }
-      if {$worst > 0.18} {
+      if {$worst > 0.15} {
         replace_cell [get_cells [$inst getName]] sg13g2_buf_8
         incr changed
       }
@@ -91,7 +93,7 @@ proc clock_slew_repair {} {
   puts "clock buffers upsized: $upsized"
   estimate_parasitics -placement
 
-  # Loads still above 0.18 ns behind an sg13g2_buf_8 lie far from it (R09: three
+  # Loads still above 0.15 ns behind an sg13g2_buf_8 lie far from it (R09: three
   # rx_clk gates 530 um away, 182 ps at typical), so the wire gets a repeater
   # halfway. Nets that feed anything but clock pins, such as the tx_clk branch
   # that tx_balance.tcl has matched to the tx data, are left alone.
@@ -123,7 +125,7 @@ proc clock_slew_repair {} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    if {!$clock_pins_only || $worst <= 0.18} {
+    if {!$clock_pins_only || $worst <= 0.15} {
       continue
     }
     lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
