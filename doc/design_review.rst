@@ -166,7 +166,7 @@ Every new gate enable comes from registers through a few gates (a 3-bit compare 
 Review of the release 1.2 power changes
 ---------------------------------------
 
-Release 1.2 stops clocking registers that do not change, and it rebuilds the core_clk tree. The reasons are in the R12 power breakdown (run record "R12 power breakdown by unit and by clock-tree level"). On rx_clk, 202 ungated flops drew 0.75 mW of clock pins and their 114 buffers another 0.75 mW, in every run. The OVERRUN and DISCARDED synchronizers (32 flops) drew 0.18 mW and never changed. In the one-trial run bank control drew 3.05 mW, the output stage 1.72 mW and pipeline control 0.78 mW, with registers clocked on 87 to 100% of cycles that changed on 0 to 0.6% of them. The tree builder's core_clk tree held 1,982 buffers for 4,251 clock pins with 2.0 ns of spread at the slow corner. The RTL now gates the rx link's load-only registers and the link counters, clocks the count synchronizers only for the first two cycles of an SPI request, captures SRAM reads and loads write data byte by byte, and clocks the output stage's codeword and attribute registers and the pipeline's delay line only when they change. flow/clock_tree.tcl replaces the builder's core_clk buffers with a tree of eight loads a buffer.
+Release 1.2 stops clocking registers that do not change, and it rebuilds the core_clk tree. The reasons are in the R12 power breakdown (run record "R12 power breakdown by unit and by clock-tree level"). On rx_clk, 202 ungated flops drew 0.75 mW of clock pins and their 114 buffers another 0.75 mW, in every run. The OVERRUN and DISCARDED synchronizers (32 flops) drew 0.18 mW and never changed. In the one-trial run bank control drew 3.05 mW, the output stage 1.72 mW and pipeline control 0.78 mW, with registers clocked on 87 to 100% of cycles that changed on 0 to 0.6% of them. The tree builder's core_clk tree held 1,982 buffers for 4,251 clock pins with 2.0 ns of spread at the slow corner. The RTL now gates the rx link's load-only registers and the link counters, clocks the count synchronizers only for the first two cycles of an SPI request, captures SRAM reads and loads write data byte by byte, and clocks the output stage's codeword and attribute registers and the pipeline's delay line only when they change. flow/clock_tree.tcl replaces the builder's core_clk buffers with a tree of eight loads a buffer (seven after the fix of R4-1).
 
 We worked through every gated register against its old load condition. Each enable is either the register's own load condition (symbol, rx_sof, last symbol, SPI request, decision, issued read, valid word) or a compare of the register with its next value, and all of them come from flops of the gate's own clock. Cases worked through were rst_n, CORE_RESET, LINK_RESET and MBIST in mid-codeword, rx_clk stopped with a codeword leaving, cut-short and dropped codewords, n = 33 and 255, winners 0, 1 and 2, failed and abandoned outputs, the tx FIFO full and counter reads while the counts move. The two gated flops with a non-zero reset value (since_last and length_rx) get it through their asynchronous reset, so the gate does not matter in silicon. In simulation the other gated rx link flops still need a falling reset edge, which the testbench gives. The new per-byte capture registers load on the edge after the read, exactly as the whole word did, and read_bytes is registered in the same wrapper input stage as the address. The spacing count that replaces k_count restarts at every k_start and reaches the Chien-Forney load count (155) long before the next k_start is allowed (265), so both always agree. In the register file a request now stays pending for three cycles. Writes still act in the first. The synchronizers take their first sample at the end of the first cycle and pass it on at the end of the second, and the answer is registered at the end of the third, so it is a two-flop synchronizer of the Gray code on core_clk with a full core period to resolve. The answer comes back to the SPI side about six core cycles after the request toggle, well inside the 300 ns before the 14th rising edge that the front end needs.
 
@@ -175,6 +175,8 @@ The changed chip was then run beside the R12 RTL in one Verilator simulation, bo
 No new crossing is added. Every new gate takes scan_en as its test enable, and every new flop is reset by rst_n or a datapath reset from reset_control, so test_mode reaches it. Synthesis of the changed RTL gives 35,456 cells against 36,342 for R12's RTL, and 95.4% of the flops behind a gate (4,469 of 4,683, against 92.5% for R12's RTL). The ungated rx_clk flops go from 199 to 95 and the ungated core_clk flops from 83 to 51. On that netlist with ideal clocks at the slow corner, the deepest new enable is the output stage's attribute compare at 2.26 ns (slack 4.82 ns), in line with the trials' own gates. The error-bank data gates take 1.33 ns and the delay-line gate 1.78 ns. The four-state reset check passes on the synthesized netlist. It cannot compile the RTL in Icarus because of the pad models, on R12's RTL as well. The chip bench passed all twelve runs on the changed RTL, and the link, core and trial unit benches, the links lint and sign-off's design check passed.
 
 For the tree we ran the clock-tree stage with the changed settings and scripts on R12's placed database (R12's RTL, so none of the new gates are in it). The script removed 1,561 builder buffers and added 645 (36 of them padding), every one of the 4,251 clock pins was still on the tree, the dummy loads were gone, and hold repair added 541 buffers against 683 in R12's own tree stage. The spread of insertion at the slow corner with placement parasitics fell from 1.99 to 1.23 ns. The faults below are from that database. The tree also fills 425 core_clk nets to the Liberty limit of eight loads (19 in R12), while the flow's constraints keep two loads free for the diodes that antenna repair may add later. None was added to such a net in R12, so this is a risk rather than a shown fault. Not run were placement, routing and sign-off of the changed RTL, gate-level and scan shift simulation, coverage, mutants and the crossing check.
+
+The fixes in the Result column came after this review. They were judged by the tree-stage figures given there and by the closing run R14, and were not reviewed again in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -190,23 +192,23 @@ For the tree we ran the clock-tree stage with the changed settings and scripts o
      - The rebuilt core_clk tree leaves slow edges at the registers. A leaf group of eight flops can span about 300 um (x plus y) behind one sg13g2_buf_2, and a gate can drive up to eight flops itself. On R12's placement at the typical corner, 152 register clock pins are above sign-off's 150 ps (worst 201 ps at trial 0's correction_reg[1], eight flops over 113 by 185 um), 80 of them driven by a gate and 72 by a buf_2. R12's tree had none above 150 ps at the same stage (worst 122 ps) and 110 ps at sign-off. The upsizing pass runs once, so 21 buffers end the stage above its own 0.18 ns rule, and the pad drives the five top buffers directly (0.74 ns of slew at the slow corner against 0.47 ns in R12). No later stage resizes clock buffers, so sign-off's clock check is expected to fail.
      - serious
      - Bound the span of each leaf group, not only of the net, give every gate that drives flops a buffer, and put a buffer at the pad. Repeat the upsizing until no load pin is above its limit, and check again after detailed placement.
-     - tree stage on R12's placement, clock-pin slew at typical; sign-off clocks
-     - open
+     - tree stage on this release's placement, clock-pin slew at typical; sign-off clocks
+     - fixed (bc8db2d, 39e693c): leaves of at most seven loads within 140 um (x plus y), a buffer under every gate that drives more than two pins or pins far apart, two sg13g2_buf_16 between the pad and the top buffers, and the slew repair at 0.15 ns at the slow corner, repeated after detailed placement. On this release's placement no clock pin is above 150 ps at typical (worst 125 ps, placement parasitics). The tree has 1,216 core_clk cells instead of 749, so it saves less power than the first version. Sign-off figures are in the R14 record
    * - R4-2
      - The new tree settings also change the rx_clk tree, which the tree stage is meant to keep because the tx hold margin depends on it. With buffers 200 um apart and no dummy loads, the tx launch flops are clocked 0.14 ns earlier at the fast corner (seven buffers in place of ten) and the tx_clk branch only 0.06 ns earlier. tx_valid hold at the pins falls from +0.02 to -0.06 ns at the tree stage (placement parasitics), and an equal shift at sign-off would leave about +0.13 ns of the +0.208 ns that the specification and the integration notes give. Repair cannot raise it.
      - minor
      - Keep R12's settings for rx_clk (buffers 100 um apart). The core_clk tree is rebuilt anyway, so the spacing saves nothing there. Then time the tx outputs again and update the margins in the documents.
      - tx hold at the fast corner on the tree stage database; sign-off slack
-     - open
+     - fixed (bc8db2d): rx_clk buffers are 100 um apart again. The dummy loads stay off, since they only add load. The tx margins of R14 are in the specification's clocking section
    * - R4-3
      - The depth balance of flow/clock_tree.tcl does not survive the rest of the tree stage. clock_fanout.tcl counts a gate as a leaf load and puts 40 of its 51 buffers on the new nets, and 55 gates get an sg13g2_buf_8, so the sinks end 7 to 11 stages from the pad (69, 357, 1,583, 1,669 and 573 sinks) where the script reports 7 for all.
      - minor
      - Buffer weak gate outputs and bound net spans inside the tree script, and leave its nets out of clock_fanout.tcl, or count those buffers in the balance.
      - stage count per sink on the tree stage database
-     - open
+     - partly fixed (bc8db2d): gates now drive tree buffers rather than flops, so clock_fanout.tcl splits 7 nets instead of 51 and 35 gates get an sg13g2_buf_8 instead of 55. Those cells still come after the balance, so the stage count still differs between sinks. The insertion spread at the slow corner is 1.18 ns with placement parasitics, against 2.0 ns for the tree builder's tree
    * - R4-4
      - rx_link and link_counters give scan_en a default of 0. An instance that leaves it open builds and passes lint -Wall without a warning (Verilator reports the missing pin only without the default), and its gates then stay closed in scan shift, so the flops behind them get no shift clock. Five link unit benches already rely on the default.
      - minor
      - Remove the defaults and connect scan_en in the unit benches, as every other gated module requires.
      - lint of an instance without scan_en
-     - open
+     - fixed (58b33d8): no default, and the five link unit benches connect scan_en to 0. All seven link unit benches pass. async_fifo keeps its older default, which this review did not cover
