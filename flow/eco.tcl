@@ -380,11 +380,18 @@ log_cmd detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
+  # A held net that gets a diode can only be joined to it once its wire is no
+  # longer fixed (R14: 1,493 held clock nets, and the ECO left unrouted nets)
+  foreach net $fixed_nets {
+    if {[net_pins $net] ne [dict get $connections [$net getName]]} {
+      set_wire_type [$net getWire] ROUTED
+    }
+  }
   log_cmd detailed_route {*}$route_args
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "ECO left unrouted nets"
 }
 

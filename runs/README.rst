@@ -198,7 +198,7 @@ Each flow run that decided something has a record here, and each full sign-off r
 RTL freeze
 ----------
 
-The RTL was frozen at commit c6e7bca. R05, R06 and R07 are built from it, R08 from the RTL with the two changes below, and the floorplan is fixed by its synthesized netlist (R06 synthesis: 36,202 standard cells, of them 28,855 logic cells and 4,820 flops). The die is 1,831 x 2,196 um. The core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 um wide and 1,455.30 um tall (aspect 1.33), and the scan-mapped cells fill 51.96% of it. A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason. Two changes came after the freeze, both reviewed (doc/design_review.rst, R3) and followed by a new mutant draw and coverage run (doc/verification.rst):
+The RTL was frozen at commit c6e7bca. R05, R06 and R07 are built from it, R08 from the RTL with the two changes below, and the floorplan is fixed by its synthesized netlist (R06 synthesis: 36,202 standard cells, of them 28,855 logic cells and 4,820 flops). The die is 1,831 x 2,196 um. The core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 um wide and 1,455.30 um tall (aspect 1.33), and the scan-mapped cells fill 51.96% of it. A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason. Three changes came after the freeze, each reviewed (doc/design_review.rst, R3 and R4) and followed by a new mutant draw and coverage run (doc/verification.rst):
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,6 @@ The RTL was frozen at commit c6e7bca. R05, R06 and R07 are built from it, R08 fr
    * - 145a20f
      - the sorter, the skid buffer of the output stage and the tx release stamps are gated by their writes
      - R07's power breakdown (runs/r07_power_breakdown.rst): these registers were clocked far more often than they changed
+   * - 88ff858, 58b33d8
+     - registers that load on an event are clocked only on it (rx link, link counters, count synchronizers, byte-wise SRAM capture and write data, output stage, pipeline delay line)
+     - R12's power breakdown (runs/r12_power_breakdown.rst): registers clocked on 75 to 100% of cycles that changed on 0 to 0.6% of them, in the part of the power that does not scale with the trials

@@ -8,7 +8,7 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ## RTL freeze and changes after it
 
-The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 x 1,455.30 um (4:3, taller than wide). A later RTL change needs a reason from a report, a review or a failing test. Two came after the freeze: CODE_LENGTH is offered to the rx side with an acknowledge (3acc6ca, because the directed run length_stop lost writes made while rx_clk was stopped), and the sorter, the output skid buffer and the tx release stamps are gated by their writes (145a20f, from R07's power breakdown). Both were reviewed (doc/design_review.rst), and mutants and coverage were run again on them (doc/verification.rst). The synthesis script changed once after the freeze without an RTL change (8742e39): arrays are mapped to one register per element and the key equation flops are kept apart, so that sign-off's rtl check can pair every register with the RTL (runs/r10_signoff.rst).
+The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 x 1,455.30 um (4:3, taller than wide). A later RTL change needs a reason from a report, a review or a failing test. Two came after the freeze: CODE_LENGTH is offered to the rx side with an acknowledge (3acc6ca, because the directed run length_stop lost writes made while rx_clk was stopped), and the sorter, the output skid buffer and the tx release stamps are gated by their writes (145a20f, from R07's power breakdown). Both were reviewed (doc/design_review.rst), and mutants and coverage were run again on them (doc/verification.rst). Release 1.2 adds a third (88ff858, 58b33d8): registers that load on an event are clocked only on it, from R12's power breakdown (runs/r12_power_breakdown.rst), where they were clocked on 75 to 100% of cycles and changed on 0 to 0.6% of them. It was reviewed in the same way, and mutants and coverage were run again. The synthesis script changed once after the freeze without an RTL change (8742e39): arrays are mapped to one register per element and the key equation flops are kept apart, so that sign-off's rtl check can pair every register with the RTL (runs/r10_signoff.rst).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: model self-test, schedule proof, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and placement, `signoff run --early` on the placed database, floorplan checks |
-| `make bench` | every testbench run on the RTL with Verilator |
+| `make bench` | every run of the chip testbench and of the extra testbench (tb/extra) on the RTL with Verilator |
 | `make cases` | regenerates tests/cases from the model |
 | `make flow-place`, `make flow-grt`, `make flow-route`, `make flow-final`, `make flow-eco` | the physical flow up to each stage, under build/flow; flow-eco is the scripted ECO on the routed database |
 | `make signoff` | the full rebuild to GDS through the ECO stage, seal ring and fill, the sign-off run, the project's own checks, then the hand-off views; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
