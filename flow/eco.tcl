@@ -280,6 +280,19 @@ foreach name [dict keys $touched] {
 }
 puts "ECO nets touched: [dict size $touched], wires removed: $unwired"
 
+# A touched clock net is routed again with the default rule. With its rule the
+# router left such nets without any wire (R14: three core_clk leaf nets that
+# the slew repair had split), and sign-off asks for no rule.
+set unruled 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+}
+puts "ECO touched nets routed without their clock rule: $unruled"
+
 log_cmd global_route -end_incremental
 eco_figures repaired
 
