@@ -6,8 +6,8 @@ ECO_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/gomelo_chip/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/gomelo_chip/$(ECO_VARIANT)
 ECO_OBJECTS := $(FLOW_DIR)/objects/ihp-sg13g2/gomelo_chip/$(ECO_VARIANT)
 
-# Threads are fixed, so that the router's result repeats
-ECO_THREADS := 4
+# Threads are fixed, so that the router's result repeats; eight as in the main flow
+ECO_THREADS := 8
 ECO_ORFS := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 # Parasitics: a sign-off run's extraction of the same database, by corner, when

@@ -280,19 +280,6 @@ foreach name [dict keys $touched] {
 }
 puts "ECO nets touched: [dict size $touched], wires removed: $unwired"
 
-# A touched clock net is routed again with the default rule. With its rule the
-# router left such nets without any wire (R14: three core_clk leaf nets that
-# the slew repair had split), and sign-off asks for no rule.
-set unruled 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr unruled
-  }
-}
-puts "ECO touched nets routed without their clock rule: $unruled"
-
 log_cmd global_route -end_incremental
 eco_figures repaired
 
@@ -394,14 +381,38 @@ set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   # A held net that gets a diode can only be joined to it once its wire is no
-  # longer fixed (R14: 1,493 held clock nets, and the ECO left unrouted nets)
+  # longer fixed
   foreach net $fixed_nets {
-    if {[net_pins $net] ne [dict get $connections [$net getName]]} {
+    if {[$net getWire] ne "NULL" && [net_pins $net] ne [dict get $connections [$net getName]]} {
       set_wire_type [$net getWire] ROUTED
     }
   }
   log_cmd detailed_route {*}$route_args
   incr antenna_rounds
+}
+
+# Held nets that the router ripped up and left without a wire (R14: three
+# core_clk leaf nets) are routed once more without their rule, which sign-off
+# does not ask for, and are no longer held
+set bare {}
+foreach net $fixed_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend bare $net
+  }
+}
+if {[llength $bare]} {
+  foreach net $bare {
+    puts "ECO held net left without a wire, routed again without its rule: [$net getName]"
+    $net setNonDefaultRule NULL
+  }
+  log_cmd detailed_route {*}$route_args
+  set held {}
+  foreach net $fixed_nets {
+    if {$net ni $bare} {
+      lappend held $net
+    }
+  }
+  set fixed_nets $held
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed -verbose]} {
