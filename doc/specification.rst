@@ -188,20 +188,20 @@ tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an outpu
 
 In R08 the hold margin at fast was only +0.075 ns, because an sg13g2_buf_4 drove the branch to the tx_clk pad with a slow edge, which delayed that pad by about 0.13 ns. The tree stage now gives such a buffer sg13g2_buf_8, which moves tx_clk earlier; R12 has it.
 
-The clock trees are planned per domain. core_clk has about 4,300 clock pins behind up to three levels of clock gates, and its tree is built by the flow's own script (flow/clock_tree.tcl) rather than the tree builder, whose binary tree spent about one buffer on every two loads and up to nine levels below a leaf gate (R12: 1,982 cells for 4,251 pins, 1.97 to 3.97 ns of insertion at the slow corner). Every net, from the pad and from each gate, gets buffers with at most eight loads each, sg13g2_buf_2 at the leaves and sg13g2_buf_4 above. The loads of a net that reach their flops through fewer gates and buffers get a subtree of their own with buffers on top, so that every core_clk flop is the same number of stages (seven) from the pad. The tree stage then upsizes buffers on long wires and puts an sg13g2_buf_8 beside each weak gate. rx_clk (364 pins) and spi_sck (81) keep the tree builder's tree, without its dummy loads, because the tx_clk branch and the tx hold margins above rest on it.
+The clock trees are planned per domain. core_clk has about 4,300 clock pins behind up to three levels of clock gates, and its tree is built by the flow's own script (flow/clock_tree.tcl) rather than the tree builder, whose binary tree spent about one buffer on every two loads and up to nine levels below a leaf gate (R12: 1,982 cells for 4,251 pins, 1.97 to 3.97 ns of insertion at the slow corner). Every net, from the pad and from each gate, gets buffers with at most seven loads each, sg13g2_buf_2 at the leaves within 140 um and sg13g2_buf_4 above, which leaves one load under the kit's fanout limit for an antenna diode. A gate drives its flops straight only when there are two at most, close together. The loads of a net that reach their flops through fewer gates and buffers get a subtree of their own with buffers on top, so that every core_clk flop is the same number of stages from the pad when the script ends. Two sg13g2_buf_16 carry the clock from the pad to the middle of the core. The tree stage then splits the few nets still too long, puts an sg13g2_buf_8 beside slow gates and upsizes buffers whose loads see more than 0.15 ns of slew at the slow corner, before and after legalization, which moves some flops one to three stages deeper. rx_clk (364 pins) and spi_sck (81) keep the tree builder's tree with buffers every 100 um and without its dummy loads, because the tx_clk branch and the tx hold margins above rest on it.
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
      - Plan
-     - Tree stage of this release, slow corner, placement parasitics
+     - Tree stage of R14, slow corner, placement parasitics
    * - core_clk
-     - seven stages to every flop, eight loads a buffer, spread under 1.6 ns
-     - 749 cells for 4,275 pins, insertion 2.19 to 3.78 ns
+     - seven loads a buffer, equal stages from the pad, insertion spread under 1.3 ns, clock pins under 150 ps at typical
+     - 1,216 cells for 4,275 pins, insertion 2.36 to 3.54 ns, worst clock pin 125 ps at typical
    * - rx_clk
-     - tree builder, buffers every 200 um
-     - 177 cells for 364 pins, insertion 1.83 to 3.23 ns
+     - tree builder, buffers every 100 um
+     - 196 cells for 364 pins, insertion 1.90 to 3.33 ns
 
 CODE_LENGTH lives in the core's register file, but the rx side needs n to find a codeword's last symbol and to compute its release. The register file therefore offers n to the rx side in a held register with a request toggle, and the rx side copies the offer once the toggle has crossed and answers with an acknowledge toggle. A new offer goes out only when the acknowledge has come back and the register differs from the last offer, so the held value never changes while the rx side may be sampling it, and the last value written always arrives, however many writes come while rx_clk is stopped. The rx side latches its copy once at each rx_sof, and it marks the last symbol in the rx FIFO. The core counts the symbols up to that mark and never reads CODE_LENGTH itself, so both sides always agree on n for every codeword.
 

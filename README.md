@@ -4,7 +4,7 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ![Layout of run R12 with seal ring and fill](runs/r12_layout.png)
 
-**Status: not signed off.** The latest closing run is R12, `make signoff` from a clean checkout of commit 6f05667 with an empty build folder. Sign-off gives SIGNOFF PASS with all 29 of its checks passed, slack at every mode and corner, DRC, LVS, electrical, clocks, IR and gate-level simulation among them, and `signoff run --release` on the same results passes too. Of the project's own checks, one fails: the one-trial power ratio, 0.603 with trial 0 alone and 0.644 with trial 2 alone at 12 erasures against 0.50, after three attempts. The design counts as signed off only when the own checks pass as well, so it is not. signoff/pending lists the miss with its figures and cause, make signoff ends with a failure for it, and runs/r12_signoff.rst has the run. Release 1.1 (doc/release_1.1.rst) hands over R12's database; release 1.0 was R08's. R13, the same make signoff at tag v1.1, rebuilt R12's databases bit for bit (runs/r13_repeat.rst).
+**Status: not signed off.** Release 1.2 (power recovery) is not released. Its closing run R14 built the routed database with 0 router markers, but its ECO stage stops on three held clock nets that the router leaves unrouted (runs/r14_signoff.rst, signoff/pending). Sign-off of the routed database before the ECO fails only on what the ECO repairs (hold -0.008 ns at fast, SRAM A_BIST_EN slew, one capacitance pin); it shows full-load standard-cell power 25.74 mW against R12's 30.47, one-trial ratios 0.575 and 0.615 against 0.50, and idle 0.089. The last signed-off database stays R12 (SIGNOFF PASS, 29 checks, runs/r12_signoff.rst), released as 1.1 (doc/release_1.1.rst), with the one-trial power ratio failing among the own checks.
 
 ## RTL freeze and changes after it
 
