@@ -284,13 +284,16 @@ log_cmd global_route -end_incremental
 eco_figures repaired
 
 # Clock rules
-# The router tapers a clock net to the default rule at its pins, and the
-# database keeps those paths without the net's rule, but the router reads every
-# path back under the rule. Its own pin-access vias and stubs then miss the
-# doubled spacing on Metal1 and Metal2, about 3,100 markers that it cannot mend.
-# So the untouched nets with a rule are routed as FIXED, which the router
-# neither checks against the rule nor rips up, and are set back to ROUTED after
-# routing. New wires keep only the default spacing to those fixed wires.
+# The tree's nets carry a rule of doubled spacing at the default width. The
+# router tapers such a net to the default rule at its pins, and the database
+# keeps those paths without the rule, but the router reads every path back
+# under the net's rule. Its own pin-access vias and stubs then miss the doubled
+# spacing on Metal1 and Metal2, about 3,100 markers that it cannot mend. Held
+# as FIXED instead (up to R14), the router still ripped up three of 1,493 such
+# nets and left them without a wire. So the rule is taken off every net here:
+# the widths are the same, the shapes do not move, and from now on the router
+# checks every wire against the kit's own spacing, which is what sign-off's
+# rule deck asks. A clock wire that the ECO reroutes keeps the default spacing.
 proc wire_ops {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -316,15 +319,13 @@ proc wire_ops {wire} {
       }
       9 { lappend ops [list iterm [$decoder getITerm]] }
       10 { lappend ops [list bterm [$decoder getBTerm]] }
-      11 { lset ops end end+1 [$decoder getRule] }
+      11 {
+        # the rule of the path just opened, which is dropped
+      }
       default { error "wire of [[$wire getNet] getName]: opcode $op" }
     }
   }
   return $ops
-}
-
-proc set_wire_type {wire type} {
-  encode_wire $wire [wire_ops $wire] $type
 }
 
 proc encode_wire {wire ops type} {
@@ -334,10 +335,10 @@ proc encode_wire {wire ops type} {
   foreach op $ops {
     set args [lassign $op kind]
     switch $kind {
-      path { $encoder newPath [lindex $args 0] $type {*}[lrange $args 1 end] }
-      junction { $encoder newPath [dict get $junctions [lindex $args 0]] $type {*}[lrange $args 1 end] }
-      short { $encoder newPathShort [dict get $junctions [lindex $args 0]] [lindex $args 1] $type {*}[lrange $args 2 end] }
-      vwire { $encoder newPathVirtualWire [dict get $junctions [lindex $args 0]] [lindex $args 1] $type {*}[lrange $args 2 end] }
+      path { $encoder newPath [lindex $args 0] $type }
+      junction { $encoder newPath [dict get $junctions [lindex $args 0]] $type }
+      short { $encoder newPathShort [dict get $junctions [lindex $args 0]] [lindex $args 1] $type }
+      vwire { $encoder newPathVirtualWire [dict get $junctions [lindex $args 0]] [lindex $args 1] $type }
       point { dict set junctions [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 2]] }
       point_ext { dict set junctions [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 3]] }
       via { dict set junctions [lindex $args 0] [$encoder addVia [lindex $args 1]] }
@@ -357,20 +358,67 @@ proc net_wire {net} {
   }
   return [wire_ops $wire]
 }
+
+# Taking the rule off keeps the shapes only where the rule's widths are the
+# layers' own, which is checked for every rule; and each wire re-encoded
+# without its rules must keep every point and via
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+      error "ECO: rule [$rule getName] widens [$layer getName]"
+    }
+  }
+}
+# Junction numbers are positions in the wire's entries, which move once the
+# rules are gone, so the comparison numbers them in order
+proc wire_form {ops} {
+  set order [dict create]
+  set form {}
+  foreach op $ops {
+    set args [lassign $op kind]
+    switch $kind {
+      point - point_ext - via - techvia {
+        dict set order [lindex $args 0] [dict size $order]
+        lappend form [list $kind {*}[lrange $args 1 end]]
+      }
+      junction - short - vwire {
+        lappend form [list $kind [dict get $order [lindex $args 0]] {*}[lrange $args 1 end]]
+      }
+      default {
+        lappend form $op
+      }
+    }
+  }
+  return $form
+}
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set ops [wire_ops $wire]
+    encode_wire $wire $ops ROUTED
+    $net setNonDefaultRule NULL
+    if {[wire_form [wire_ops $wire]] ne [wire_form $ops]} {
+      error "ECO: wire of [$net getName] changed when its rule was taken off"
+    }
+  } else {
+    $net setNonDefaultRule NULL
+  }
+  incr rule_nets
+}
+puts "ECO nets whose clock rule was taken off: $rule_nets"
+
 set wires [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set wires [$net getName] [net_wire $net]
   }
 }
-set fixed_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
-    set_wire_type [$net getWire] FIXED
-    lappend fixed_nets $net
-  }
-}
-puts "ECO nets with a rule held fixed: [llength $fixed_nets]"
 
 # Detailed routing, with the flow's antenna rounds
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -380,39 +428,37 @@ log_cmd detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  # A held net that gets a diode can only be joined to it once its wire is no
-  # longer fixed
-  foreach net $fixed_nets {
-    if {[$net getWire] ne "NULL" && [net_pins $net] ne [dict get $connections [$net getName]]} {
-      set_wire_type [$net getWire] ROUTED
-    }
-  }
   log_cmd detailed_route {*}$route_args
   incr antenna_rounds
 }
 
-# Held nets that the router ripped up and left without a wire (R14: three
-# core_clk leaf nets) are routed once more without their rule, which sign-off
-# does not ask for, and are no longer held
-set bare {}
-foreach net $fixed_nets {
-  if {[$net getWire] eq "NULL"} {
-    lappend bare $net
-  }
-}
-if {[llength $bare]} {
-  foreach net $bare {
-    puts "ECO held net left without a wire, routed again without its rule: [$net getName]"
-    $net setNonDefaultRule NULL
-  }
-  log_cmd detailed_route {*}$route_args
-  set held {}
-  foreach net $fixed_nets {
-    if {$net ni $bare} {
-      lappend held $net
+# Nets left without a wire
+# Should the router leave a net of two or more pins without a wire, the net is
+# given a fresh global route (a pin taken off and put back marks it for the
+# incremental global router) and detailed routing runs once more.
+proc bare_nets {block} {
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend bare $net
     }
   }
-  set fixed_nets $held
+  return $bare
+}
+set bare [bare_nets $block]
+if {[llength $bare]} {
+  log_cmd global_route -start_incremental
+  foreach net $bare {
+    puts "ECO net left without a wire, routed again: [$net getName]"
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  log_cmd global_route -end_incremental
+  log_cmd detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed -verbose]} {
@@ -420,32 +466,6 @@ if {![design_is_routed -verbose]} {
 }
 
 # Rerouted nets
-# A held wire goes back exactly as it was read, now as ROUTED. The router is
-# checked against the held geometry; should it write a held net back in any
-# other form, the database would hold shapes that the router never checked
-# (R11 had one Metal2 short against a held clock wire that the router did not
-# report), so any such net is counted and its original wire restored.
-set held_changed 0
-foreach net $fixed_nets {
-  set name [$net getName]
-  set original [dict get $wires $name]
-  if {[net_pins $net] ne [dict get $connections $name]} {
-    # antenna repair gave it a diode: the router's wire is the one that joins it
-    puts "ECO held net given new pins during routing, kept as routed: $name"
-    set_wire_type [$net getWire] ROUTED
-    continue
-  }
-  if {[net_wire $net] ne $original} {
-    incr held_changed
-    puts "ECO held net written back changed by the router: $name"
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    set wire [odb::dbWire_create $net]
-  }
-  encode_wire $wire $original ROUTED
-}
-puts "ECO held nets changed by the router and restored: $held_changed"
 set rerouted 0
 set untouched_rerouted 0
 foreach net [$block getNets] {
