@@ -67,5 +67,7 @@ summary "rx port registers (rx_clk)" [port_registers [get_ports {rx_valid rx_sof
 summary "tx port registers (rx_clk)" [port_registers [get_ports {tx_valid tx_sof tx_data[*] tx_fail}] out]
 summary "SPI port registers (spi_clk)" [port_registers [get_ports {spi_mosi spi_csn}] in]
 summary "macro clock pins (core_clk)" [get_pins -quiet */A_CLK]
-summary "capture registers (core_clk)" [get_pins -quiet *read_data*/CLK]
+summary "capture registers (core_clk)" [get_pins -quiet *read_byte*/CLK]
 summary "all core_clk registers" [all_registers -clock core_clk -clock_pins]
+summary "all rx_clk registers" [all_registers -clock rx_clk -clock_pins]
+summary "all spi_clk registers" [all_registers -clock spi_clk -clock_pins]
