@@ -56,6 +56,59 @@ eco_figures before
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
+# Drivers near their capacitance limit
+# repair_design judges a net's capacitance on placement estimates, which read
+# short of the routed wire: in R14 an sg13g2_buf_1 drove 304.5 fF at sign-off
+# against its limit of 300 fF, and repair_design, with the extracted figure
+# over its margin, left it alone. So every standard-cell output whose net has
+# more than 85% of the driver's Liberty limit at the slow corner, on the
+# extracted parasitics read above, is listed here and gets a buffer beside its
+# driver below, as a long wire does.
+set cap_limits [dict create]
+set lib_file [lindex $::env(SLOW_LIB_FILES) 0]
+set lib_channel [open $lib_file]
+set lib_cell ""
+set lib_pin ""
+set default_cap_limit ""
+while {[gets $lib_channel line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> lib_cell]} {
+    set lib_pin ""
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> lib_pin]} {
+  } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+    set default_cap_limit $value
+  } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $lib_cell ne "" && $lib_pin ne ""} {
+    dict set cap_limits $lib_cell/$lib_pin $value
+  }
+}
+close $lib_channel
+if {$default_cap_limit eq "" || [dict size $cap_limits] == 0} {
+  error "ECO: no capacitance limits read from $lib_file"
+}
+set slow_scene [sta::find_scene slow]
+set heavy_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      continue
+    }
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    set limit [expr {[dict exists $cap_limits $key] ? [dict get $cap_limits $key] : $default_cap_limit}]
+    set load [expr {[sta::Net_capacitance [get_nets [$net getName]] $slow_scene max] * 1e12}]
+    if {$load > 0.85 * $limit} {
+      dict set heavy_nets [$net getName] 1
+      puts [format "ECO heavy net %s: %.1f fF on %s (limit %.0f fF)" [$net getName] [expr {$load * 1e3}] $key [expr {$limit * 1e3}]]
+    }
+  }
+}
+puts "ECO nets above 85% of their driver's capacitance limit: [dict size $heavy_nets]"
+
 # Fill cells out
 # Only the plain fill cells go, since remove_fillers would also take the decap
 # cells, which the kit's LEF makes spacers too.
@@ -186,8 +239,9 @@ puts "ECO macro input buffers: $macro_buffers"
 # Long wires behind small drivers
 # For the same reason a small gate on a long wire can leave its loads above the
 # cells' limit of 2.5 ns at slow once routed (R11: an sg13g2_nand3_1 470 um
-# from its three loads, 2.66 ns). A net whose worst load is above 2.0 ns gets
-# an sg13g2_buf_4 beside its driver, which then drives the wire.
+# from its three loads, 2.66 ns). A net whose worst load is above 2.0 ns, or
+# whose driver is near its capacitance limit (listed above), gets an
+# sg13g2_buf_4 beside its driver, which then drives the wire.
 set wire_buffers 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
@@ -205,7 +259,7 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if {$source eq "" || $worst <= 2.0 || [llength [$net getBTerms]]
+  if {$source eq "" || ($worst <= 2.0 && ![dict exists $heavy_nets [$net getName]]) || [llength [$net getBTerms]]
       || [[[$source getInst] getMaster] isBlock] || [[$source getInst] findITerm p2c] ne "NULL"} {
     continue
   }
