@@ -64,6 +64,7 @@ report_checks -path_delay min -format end -group_path_count 5
 # more than 85% of the driver's Liberty limit at the slow corner, on the
 # extracted parasitics read above, is listed here and gets a buffer beside its
 # driver below, as a long wire does.
+set block [ord::get_db_block]
 set cap_limits [dict create]
 set lib_file [lindex $::env(SLOW_LIB_FILES) 0]
 set lib_channel [open $lib_file]
@@ -112,7 +113,6 @@ puts "ECO nets above 85% of their driver's capacitance limit: [dict size $heavy_
 # Fill cells out
 # Only the plain fill cells go, since remove_fillers would also take the decap
 # cells, which the kit's LEF makes spacers too.
-set block [ord::get_db_block]
 set fill_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {

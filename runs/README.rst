@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13). P1 to P3 are power attempts judged at the tree stage. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13). P1 to P4 are power attempts judged at the tree stage, and T4 a sizing run at four trials. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,28 @@ Each flow run that decided something has a record here, and each full sign-off r
      - not run
      - as R07
      - tree of sg13g2_buf_4: full load 29.7 mW against 35.3 (P3 record)
+   * - P4
+     - 88ff858 (RTL), 39e693c (tree)
+     - clock tree, power at the tree stage
+     - 39,882 (after the tree, D)
+     - +0.34 (core_clk, flow, after the tree, D)
+     - 0.00
+     - repaired by the flow
+     - not run
+     - not run
+     - as R07
+     - clocking only registers that change and a tree of seven loads a buffer: full load 25.96 mW, one trial 0.577 and 0.617 (P4 record)
+   * - T4
+     - 88ff858 with TRIALS = 4
+     - clock tree, power at the tree stage
+     - 47,196 (after the tree)
+     - +0.02 (tx_fail), +0.81 core_clk (flow, after the tree)
+     - 0.00
+     - repaired by the flow
+     - not run
+     - not run
+     - 1,170.72 x 1,561.14 um core / 56% after the tree
+     - four trials would give 0.482 and 0.516; main keeps three (T4 record)
    * - R08
      - e3bdd5e, ECO from ff95204
      - make signoff from a clean checkout, GDS, sign-off, own checks, views
