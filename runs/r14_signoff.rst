@@ -3,7 +3,7 @@ R14: closing run of release 1.2, stopped at the ECO stage
 
 R14 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit 39e693c with an empty build folder. Synthesis to the routed database ran once without a stop: 35,456 cells at synthesis (4,926 scan flops), 39,604 placed standard cells without fill, no global-route overflow, and 0 detailed-route markers after 45 minutes of routing. The tree stage rebuilt the core_clk tree (1,216 cells for 4,275 clock pins, insertion 2.36 to 3.54 ns at slow with placement parasitics), see the P4 record.
 
-The ECO stage stopped with ``ECO left unrouted nets``. We pulled three fixes into the clone and ran the ECO again each time (the earlier stages were not redone, since their inputs did not change): c7589a2 lets a held net that gets a diode be rerouted, 2fa06de takes the clock rule off touched nets (none had one), and f3248f7 routes again, without their rule, the held nets the router had left without a wire. The log of the last try names them::
+The ECO stage stopped with ``ECO left unrouted nets``. Three fixes were pulled into the clone, and the ECO ran again after each (the earlier stages were not redone, since their inputs did not change): c7589a2 lets a held net that gets a diode be rerouted, 2fa06de takes the clock rule off touched nets (none had one), and f3248f7 routes again, without their rule, the held nets the router had left without a wire. The log of the last try names them::
 
    ECO held net left without a wire, routed again without its rule: clktree_net_58218269
    ECO held net left without a wire, routed again without its rule: clktree_net_72818415
@@ -11,7 +11,7 @@ The ECO stage stopped with ``ECO left unrouted nets``. We pulled three fixes int
    [WARNING ODB-0232] Net clktree_net_58218269 is not routed.
    Error: eco.tcl, 420 ECO left unrouted nets
 
-The router rips up three held core_clk leaf nets and does not route them again, probably because the held nets have no routing guides in the ECO's incremental global route. This is not fixed, so no ECO database, GDS or sign-off of the final database exists for R14, and the own checks and views did not run.
+The router rips up three held core_clk leaf nets and does not route them again. In the last try the antenna round had just put 11 diodes on 4 nets, and the router read 28 more guides in the route after it than in the first; whether the three nets were among those four was not checked, so the cause is not known. The ECO of 84e2b0c no longer holds any net: it takes the clock rule off every net instead, and R15 continues from R14's routed database with it (R15 record). No ECO database, GDS or sign-off of a final database exists for R14 itself, and its own checks and views did not run.
 
 Sign-off of the routed database before the ECO
 ----------------------------------------------
