@@ -176,7 +176,7 @@ No new crossing is added. Every new gate takes scan_en as its test enable, and e
 
 For the tree we ran the clock-tree stage with the changed settings and scripts on R12's placed database (R12's RTL, so none of the new gates are in it). The script removed 1,561 builder buffers and added 645 (36 of them padding), every one of the 4,251 clock pins was still on the tree, the dummy loads were gone, and hold repair added 541 buffers against 683 in R12's own tree stage. The spread of insertion at the slow corner with placement parasitics fell from 1.99 to 1.23 ns. The faults below are from that database. The tree also fills 425 core_clk nets to the Liberty limit of eight loads (19 in R12), while the flow's constraints keep two loads free for the diodes that antenna repair may add later. None was added to such a net in R12, so this is a risk rather than a shown fault. Not run were placement, routing and sign-off of the changed RTL, gate-level and scan shift simulation, coverage, mutants and the crossing check.
 
-The fixes in the Result column came after this review. They were judged by the tree-stage figures given there and by the closing run R14, and were not reviewed again in the same way.
+The fixes in the Result column came after this review. They were judged by the tree-stage figures given there and by the closing runs R14 and R15, and were not reviewed again in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +193,13 @@ The fixes in the Result column came after this review. They were judged by the t
      - serious
      - Bound the span of each leaf group, not only of the net, give every gate that drives flops a buffer, and put a buffer at the pad. Repeat the upsizing until no load pin is above its limit, and check again after detailed placement.
      - tree stage on this release's placement, clock-pin slew at typical; sign-off clocks
-     - fixed (bc8db2d, 39e693c): leaves of at most seven loads within 140 um (x plus y), a buffer under every gate that drives more than two pins or pins far apart, two sg13g2_buf_16 between the pad and the top buffers, and the slew repair at 0.15 ns at the slow corner, repeated after detailed placement. On this release's placement no clock pin is above 150 ps at typical (worst 125 ps, placement parasitics). The tree has 1,216 core_clk cells instead of 749, so it saves less power than the first version. Sign-off figures are in the R14 record
+     - fixed (bc8db2d, 39e693c): leaves of at most seven loads within 140 um (x plus y), a buffer under every gate that drives more than two pins or pins far apart, two sg13g2_buf_16 between the pad and the top buffers, and the slew repair at 0.15 ns at the slow corner, repeated after detailed placement. On this release's placement no clock pin is above 150 ps at typical (worst 125 ps, placement parasitics). The tree has 1,216 core_clk cells instead of 749, so it saves less power than the first version. Sign-off figures are in the R15 record (clock pin slew 97 ps at typical)
    * - R4-2
      - The new tree settings also change the rx_clk tree, which the tree stage is meant to keep because the tx hold margin depends on it. With buffers 200 um apart and no dummy loads, the tx launch flops are clocked 0.14 ns earlier at the fast corner (seven buffers in place of ten) and the tx_clk branch only 0.06 ns earlier. tx_valid hold at the pins falls from +0.02 to -0.06 ns at the tree stage (placement parasitics), and an equal shift at sign-off would leave about +0.13 ns of the +0.208 ns that the specification and the integration notes give. Repair cannot raise it.
      - minor
      - Keep R12's settings for rx_clk (buffers 100 um apart). The core_clk tree is rebuilt anyway, so the spacing saves nothing there. Then time the tx outputs again and update the margins in the documents.
      - tx hold at the fast corner on the tree stage database; sign-off slack
-     - fixed (bc8db2d): rx_clk buffers are 100 um apart again. The dummy loads stay off, since they only add load. The tx margins of R14 are in the specification's clocking section
+     - fixed (bc8db2d): rx_clk buffers are 100 um apart again. The dummy loads stay off, since they only add load. The tx margins of R15 are in the specification's clocking section
    * - R4-3
      - The depth balance of flow/clock_tree.tcl does not survive the rest of the tree stage. clock_fanout.tcl counts a gate as a leaf load and puts 40 of its 51 buffers on the new nets, and 55 gates get an sg13g2_buf_8, so the sinks end 7 to 11 stages from the pad (69, 357, 1,583, 1,669 and 573 sinks) where the script reports 7 for all.
      - minor

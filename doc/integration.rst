@@ -3,7 +3,7 @@ Integration notes
 
 Gomelo-RSD is a complete chip of 1,831 x 2,196 um in IHP SG13G2, with one ring of 64 pads and a 70 um bond pad on the outside of each. Codewords arrive from the demodulator FPGA on the west side and leave for the frame processor on the east side. Clock, reset and SPI enter from the north, and the test pins are on the south. The interface specification defines the ports and registers, and here we add what the package, the board and chip integration need to build the chip into a system.
 
-The layout, timing, power and test figures come from run R12, the closing run, which ``make signoff`` built from a clean checkout of commit 6f05667 with an empty build folder through the scripted ECO stage, unless a figure names another source. R12 gives SIGNOFF PASS, with all 29 checks of sign-off passed. One of the project's own targets, the one-trial power ratio, is missed, so the design is not signed off, and the miss is listed at the end. Release 1.1 carries R12's database, and release 1.0 carried that of R08, an earlier run.
+The layout, timing, power and test figures come from run R15, the closing run of release 1.2, unless a figure names another source. R15 is ``make signoff`` in a clean clone of commit 57d2d80. The stages from synthesis to the routed database were not run again, because their inputs are byte-identical to those of the earlier run R14 and the flow's content stamps matched, so R15 starts from R14's routed database. The scripted ECO stage, the finished GDS with seal ring and fill, sign-off, the project's own checks and the hand-off views ran in R15. R15 gives SIGNOFF PASS, with all 29 checks of sign-off passed. One of the project's own targets, the one-trial power ratio, is missed, so the design is not signed off, and the miss is listed at the end. Release 1.2 carries R15's database, release 1.1 carried that of R12 and release 1.0 that of R08.
 
 Clocks
 ------
@@ -41,7 +41,7 @@ The three input clocks are asynchronous to each other, and the chip makes no ass
 
 core_clk must run for any register access, because the register file and the MBIST controller are in the core domain. rx_clk may stop, and tx_clk stops with it. The interface specification says what happens to a codeword that is leaving at that moment.
 
-tx_clk is rx_clk taken through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads. In R12's sign-off timing, tx_clk rises at its pin 2.2 to 2.5 ns (fast corner), 3.2 to 3.6 ns (typical) and 5.3 to 5.9 ns (slow) after rx_clk rises at its pin, with 10 pF on tx_clk. Each range runs from the early to the late delay with the 5% derates of sign-off.
+tx_clk is rx_clk taken through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads. In R15's sign-off timing, tx_clk rises at its pin 2.2 to 2.4 ns (fast corner), 3.2 to 3.6 ns (typical) and 5.3 to 5.8 ns (slow) after rx_clk rises at its pin, with 10 pF on tx_clk. Each range runs from the early to the late delay with the 5% derates of sign-off.
 
 Resets
 ------
@@ -87,39 +87,39 @@ The board times each port against its own clock at the chip's pins. The budgets 
    * - Ports
      - Reference at the pins
      - Budget
-     - R12 sign-off
+     - R15 sign-off
    * - rx_valid, rx_sof, rx_data[7:0], rx_rel[2:0]
      - rising rx_clk
      - each input changes no earlier than a rising edge and settles at most 4.5 ns after it, for the next edge to sample
-     - setup slack 2.30 ns (slow), hold slack +0.48 ns (slow), +0.26 ns (typical), +0.14 ns (fast)
+     - setup slack 2.43 ns (slow), hold slack +0.48 ns (slow), +0.30 ns (typical), +0.21 ns (fast)
    * - tx_valid, tx_sof, tx_data[7:0], tx_fail
      - rising tx_clk
      - each output changes no earlier than the tx_clk edge that launches it and settles at least 4.0 ns before the next one, which the frame processor samples
-     - setup slack 2.561 ns (slow), 3.779 ns (typical), 4.436 ns (fast), hold slack +1.194 ns (slow), +0.528 ns (typical), +0.208 ns (fast)
+     - setup slack 2.631 ns (slow), 3.808 ns (typical), 4.443 ns (fast), hold slack +1.174 ns (slow), +0.529 ns (typical), +0.222 ns (fast)
    * - spi_mosi
      - falling spi_sck
      - changes no earlier than a falling edge and settles at most 20 ns after it, 5 ns before the rising edge that samples it
-     - setup slack 2.16 ns (slow), hold slack +25.13 ns (fast), on R12's final database with the corrected constraint (below)
+     - setup slack 1.49 ns (slow), hold slack +25.25 ns (fast, from scripts/port_slack.tcl, below)
    * - spi_csn
      - rising spi_sck
      - falls at least 20 ns before the first rising edge of a frame
-     - recovery slack 16.4 ns (slow), removal slack +0.21 ns (fast)
+     - recovery slack 16.0 ns (slow), removal slack +0.26 ns (fast)
    * - spi_miso
      - rising spi_sck
      - changes no earlier than a rising edge and settles at least 20 ns before the next one
-     - setup slack 22.2 ns (slow), hold slack +2.04 ns (fast)
+     - setup slack 22.0 ns (slow), hold slack +2.13 ns (fast)
    * - rst_n
      - none (asynchronous)
      - only its wire delay is bounded, 7.5 ns
-     - met, recovery slack 4.18 ns (slow)
+     - met, recovery slack 3.98 ns (slow)
    * - test_mode, scan_en
      - none
      - held at 0 in functional use
      -
 
-Each tx output passes through a delay cell (sg13g2_dlygate4sd3_1) in front of its pad, which holds it after the tx_clk edge. At the fast corner the earliest of them, tx_valid, changes about 220 ps after tx_clk rises at the pins in R12. After the 50 ps of hold uncertainty and the 38 ps that sign-off credits back for the clock path that both edges share, that leaves +0.208 ns of hold slack. A frame processor that needs a longer hold time at its pins must get it from the board (for example a tx_clk trace a little shorter than the data traces).
+Each tx output passes through a delay cell (sg13g2_dlygate4sd3_1) in front of its pad, which holds it after the tx_clk edge. At the fast corner the earliest of them, tx_data[0], changes about 233 ps after tx_clk rises at the pins in R15. After the 50 ps of hold uncertainty and the 38 ps that sign-off credits back for the clock path that both edges share, that leaves +0.222 ns of hold slack. A frame processor that needs a longer hold time at its pins must get it from the board (for example a tx_clk trace a little shorter than the data traces).
 
-A mode 0 SPI master changes MOSI after the falling spi_sck edge, so the MOSI budget counts from that edge. R12 was built and signed off with the budget counted from the rising edge, which assumes that MOSI settles 30 ns before the sampling edge rather than 5 ns. We therefore timed spi_mosi again on R12's final database with the corrected constraint, with scripts/port_slack.tcl in one OpenROAD session per corner. Each session reads the func constraints, sign-off's extracted parasitics of that corner and the kit's Liberty views of the cells, pads and SRAMs, and it times with propagated clocks and on-chip variation as sign-off does. The script takes the corner, the database and the SPEF from the variables CORNER, ODB and SPEF, and the port from PORT (spi_mosi by default).
+A mode 0 SPI master changes MOSI after the falling spi_sck edge, so since release 1.2 the MOSI budget counts from that edge, and release 1.1's database was timed that way only afterwards. Sign-off of R15 times spi_mosi with this budget, and scripts/port_slack.tcl times it on R15's final database as well, in one OpenROAD session per corner. Each session reads the func constraints, sign-off's extracted parasitics of that corner and the kit's Liberty views of the cells, pads and SRAMs, and it times with propagated clocks and on-chip variation as sign-off does. The script takes the corner, the database and the SPEF from the variables CORNER, ODB and SPEF, and the port from PORT (spi_mosi by default).
 
 .. list-table::
    :header-rows: 1
@@ -128,16 +128,16 @@ A mode 0 SPI master changes MOSI after the falling spi_sck edge, so the MOSI bud
      - Setup slack
      - Hold slack
    * - slow
-     - +2.156 ns
-     - +25.397 ns
+     - +1.472 ns
+     - +25.807 ns
    * - typical
-     - +2.870 ns
-     - +25.216 ns
+     - +2.465 ns
+     - +25.448 ns
    * - fast
-     - +3.275 ns
-     - +25.128 ns
+     - +3.001 ns
+     - +25.254 ns
 
-The worst setup path ends at u_core.u_spi.request_address[0] and the worst hold path at u_core.u_spi.request_data[0], at every corner. Both pass through the pad and a hold delay cell (hold17602, sg13g2_dlygate4sd3_1, 0.91 ns at the slow corner) that hold repair inserted for the old budget. At the slow corner the chip needs MOSI at its pin 2.84 ns before the rising edge, so a master that meets the 20 ns budget at a 50% duty cycle is inside what R12 shows. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) rather than the kit's (0.1.4), and with that copy the same sessions give slacks 9 to 21 ps larger. Sign-off itself has not been run with the corrected constraint.
+The worst setup path ends at u_core.u_spi.shift_in[0] and the worst hold path at u_core.u_spi.request_data[0], at every corner. Both pass through the pad and a hold delay cell (hold19445, sg13g2_dlygate4sd3_1, 1.17 ns on the setup path at the slow corner), and the setup path passes through a second one (hold19446, 0.65 ns). At the slow corner the chip needs MOSI at its pin 3.53 ns before the rising edge, so a master that meets the 20 ns budget at a 50% duty cycle is inside what R15 shows. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) rather than the kit's (0.1.4), and its own setup slacks on spi_mosi are 11 to 21 ps larger (+1.493, +2.480 and +3.012 ns). At the typical and fast corners spi_mosi is the worst setup path of the whole chip in sign-off.
 
 Supplies and IR drop
 --------------------
@@ -168,9 +168,9 @@ Supplies and IR drop
 
 The six core VDD and six core VSS pads are spread over all four sides and join a core ring on TopMetal1 and TopMetal2 around the core. The I/O supplies run in the pad ring, joined by abutment. The drop figure below assumes that all six VDD and all six VSS pads are bonded.
 
-Sign-off of R12 gives 66.5 mW in total at the typical corner on the full-load workload, 35.0 mW of it in the pad cells with their 10 pF loads and 4.0 mW in the SRAMs. The SRAM figure rests on the kit's Liberty views and is an estimate. Sign-off does not split the power by supply net, so no current per pad is given.
+Sign-off of R15 gives 61.6 mW in total at the typical corner on the full-load workload, 34.5 mW of it in the pad cells with their 10 pF loads and 4.0 mW in the SRAMs. The SRAM figure rests on the kit's Liberty views and is an estimate. Sign-off does not split the power by supply net, so no current per pad is given.
 
-Sign-off's static IR check on R12 gives 3.55 mV (0.30%) on VDD and 3.57 mV (0.30%) on VSS at the full-load workload, against the specification's limit of 2% at 1.25 times full load, which is 1.6% at the workload. The analysis feeds each net only at the TopMetal2 pin shapes of its six pads, with ideal supplies there, and leaves out the pads' own current. IOVDD and IOVSS were not analysed. The figure covers the die from the pads inward, so the package, the bond wires and the board need their own share of the supply budget, since their drops add to the die's.
+Sign-off's static IR check on R15 gives 3.31 mV (0.28%) on VDD and 2.93 mV (0.24%) on VSS at the full-load workload, against the specification's limit of 2% at 1.25 times full load, which is 1.6% at the workload. The analysis feeds each net only at the TopMetal2 pin shapes of its six pads, with ideal supplies there, and leaves out the pads' own current. IOVDD and IOVSS were not analysed. The figure covers the die from the pads inward, so the package, the bond wires and the board need their own share of the supply budget, since their drops add to the die's.
 
 Monitor keep-out
 ----------------
@@ -192,14 +192,14 @@ A 350 um square at the north-east corner of the core is left empty for the tempe
 
 Coordinates are from the lower-left corner of the die. The square's east edge is 370.36 um and its north edge 374.04 um from the die edges.
 
-The floorplan puts a hard placement blockage and a routing obstruction on every routing layer from Metal1 to TopMetal2 over the square, and no rows in it. The floorplan check (scripts/check_floorplan.py) found the following on R12's final database:
+The floorplan puts a hard placement blockage and a routing obstruction on every routing layer from Metal1 to TopMetal2 over the square, and no rows in it. The floorplan check (scripts/check_floorplan.py) found the following on R15's final database:
 
 * no instance overlaps the square, which covers logic, tap, fill and antenna cells,
 * no routed wire of a signal net and no shape of a supply net (straps, rails, rings) overlaps it,
 * no row overlaps it,
 * the placement blockage and the obstructions on every routing layer are present.
 
-When the GDS is finished (scripts/finish_gds.py), the script stops if any shape of the routed GDS other than the die outline lies in the square, and it keeps the density fill out of the square and out of a margin of one fill spacing around it. The filled GDS is not searched again. Sign-off DRC, the density rules included, passed on R12's filled GDS with the square empty.
+When the GDS is finished (scripts/finish_gds.py), the script stops if any shape of the routed GDS other than the die outline lies in the square, and it keeps the density fill out of the square and out of a margin of one fill spacing around it. The filled GDS is not searched again. Sign-off DRC, the density rules included, passed on R15's filled GDS with the square empty.
 
 The core ring, 5 um outside the core on TopMetal1 and TopMetal2, passes north and east of the square and is the nearest supply. The TopMetal1 straps of the grid stop at the square's south edge and the TopMetal2 straps at its west edge. Only supply pads face the square (pads 10 to 14 on the north side and 15 to 19 on the east side). The chip gives the monitor no connection, and its supply and signal wiring is added at assembly.
 
@@ -211,16 +211,16 @@ Layers
 
    * - Layer
      - Use
-     - Signal wiring in R12
+     - Signal wiring in R15
    * - Metal1
      - cell pins and the rails of the rows
      - 0 mm
    * - Metal2 to Metal5
      - signals, Metal5 also the bank straps of the grid
-     - 535.1, 644.3, 582.4 and 209.0 mm
+     - 514.9, 659.9, 617.2 and 249.2 mm
    * - TopMetal1
      - signals between the vertical straps, vertical straps, core ring
-     - 26.4 mm
+     - 13.7 mm
    * - TopMetal2
      - power only: horizontal straps, core ring, supply pins
      - none
@@ -263,39 +263,35 @@ Every flop of the chip is a scan flop (sg13g2_sdfrbpq_1 and _2) in one of four c
      - any level, since it resets nothing in test mode
      - as the pattern sets it
 
-With scan_en high every clock gate is transparent, so every flop is clocked in shift. A shift cycle works as follows. The tester changes scan_in at most 20 ns after a rising edge of the shift clock, the flops take it at the next rising edge, and scan_out is valid from 20 ns before that edge until it. Inputs change and outputs are strobed at the falling edge in our own simulation. The lockup latches add no shift cycle, so a chain of N flops delays scan_in by exactly N rising edges. The chains hold 1,164 flops each, so a load takes 1,164 shift cycles. The last flop of a chain drives scan_out directly, so its bit is on the pin before the first shift edge of an unload.
+With scan_en high every clock gate is transparent, so every flop is clocked in shift. A shift cycle works as follows. The tester changes scan_in at most 20 ns after a rising edge of the shift clock, the flops take it at the next rising edge, and scan_out is valid from 20 ns before that edge until it. Inputs change and outputs are strobed at the falling edge in our own simulation. The lockup latches add no shift cycle, so a chain of N flops delays scan_in by exactly N rising edges. The chains hold 1,171, 1,171, 1,171 and 1,170 flops, so a load takes 1,171 shift cycles. The last flop of a chain drives scan_out directly, so its bit is on the pin before the first shift edge of an unload.
 
 A capture is one rising edge with scan_en low, after which scan_en goes high again for the unload. The clock gates then follow their functional enables, which come from scan flops, so the ATPG model must include the gate cells (sg13g2_slgcp_1). Capture has no timing mode of its own in the constraints, and no capture has been simulated. The paths between the three clock domains have no hold check in any mode. A capture that pulses two domains together may therefore take unreliable values across the crossings, and the pattern generator should pulse one clock per capture or treat flops that capture from another domain as unknown. The SRAM outputs reach the capture registers in the chains and are unknown to ATPG unless the macros are modelled. No patterns and no fault coverage have been produced.
 
-Where a chain passes from one clock to another it goes through a lockup latch (sg13g2_dllrq_1), which is clocked by the launching flop's clock and passes the bit while that clock is low. R12 has 12 of them. The tables below are generated by scripts/scan_report.py from R12's final database and the chain listing that the stitch wrote. The script traces each chain in the netlist from the scan_in pad through the scan inputs and outputs of the flops and latches (and any buffer or delay cell that repair put in between) to the scan_out pad, and it fails when the trace and the listing differ in order, clock or length, when a clock change has no latch, or when a scan flop is left out. The clock is named by its pin.
+Where a chain passes from one clock to another it goes through a lockup latch (sg13g2_dllrq_1), which is clocked by the launching flop's clock and passes the bit while that clock is low. R15 has eight of them. The tables below are generated by scripts/scan_report.py from R15's final database and the chain listing that the stitch wrote. The script traces each chain in the netlist from the scan_in pad through the scan inputs and outputs of the flops and latches (and any buffer or delay cell that repair put in between) to the scan_out pad, and it fails when the trace and the listing differ in order, clock or length, when a clock change has no latch, or when a scan flop is left out. The clock is named by its pin.
 
 .. Generated by scripts/scan_report.py from 6_final.odb and scan_chains.tsv
 
-=====  ==========  ===========  =====  ==============  ====================================================================  =================================================================
-Chain  Scan in     Scan out     Flops  Lockup latches  First flop                                                            Last flop
-=====  ==========  ===========  =====  ==============  ====================================================================  =================================================================
-0      scan_in[0]  scan_out[0]  1164   4               ``u_core.u_banks.error_bank0.data_q[5]$_DFF_PN0_``                    ``u_core.u_banks.error_bank0.data_q[9]$_DFF_PN0_``
-1      scan_in[1]  scan_out[1]  1164   4               ``u_core.u_banks.error_bank0.read_data[20]$_DFF_PN0_``                ``u_core.u_banks.error_bank1.read_data[3]$_DFF_PN0_``
-2      scan_in[2]  scan_out[2]  1164   2               ``u_core.u_banks.error_bank1.read_q$_DFF_PN0_``                       ``u_core.u_banks.error_bank1.data_q[22]$_DFF_PN0_``
-3      scan_in[3]  scan_out[3]  1164   2               ``u_core.trial[1].u_trial.u_chien_forney.lambda_term[2][6]$_DFF_P_``  ``u_core.trial[1].u_trial.u_chien_forney.inverse_root$_DFF_PN0_``
-=====  ==========  ===========  =====  ==============  ====================================================================  =================================================================
+=====  ==========  ===========  =====  ==============  ==================================================================  =========================================================================
+Chain  Scan in     Scan out     Flops  Lockup latches  First flop                                                          Last flop
+=====  ==========  ===========  =====  ==============  ==================================================================  =========================================================================
+0      scan_in[0]  scan_out[0]  1171   2               ``u_core.u_banks.error_bank0.g_capture[0].read_byte[3]$_DFF_PN0_``  ``u_core.u_banks.error_bank0.g_capture[2].read_byte[5]$_DFF_PN0_``
+1      scan_in[1]  scan_out[1]  1171   2               ``u_core.u_banks.error_bank0.g_capture[2].read_byte[6]$_DFF_PN0_``  ``u_core.u_banks.error_bank1.g_capture[0].read_byte[0]$_DFF_PN0_``
+2      scan_in[2]  scan_out[2]  1171   2               ``u_core.u_output.queue_last_address[3][5]$_DFFE_PP_``              ``u_core.u_banks.error_bank1.g_data[2].g_written.data_byte[7]$_DFF_PN0_``
+3      scan_in[3]  scan_out[3]  1170   2               ``u_core.u_banks.error_bank1.g_capture[3].read_byte[1]$_DFF_PN0_``  ``u_core.u_banks.error_bank1.g_capture[3].read_byte[6]$_DFF_PN0_``
+=====  ==========  ===========  =====  ==============  ==================================================================  =========================================================================
 
-=====  ===============  ==========  ========  ======  ======  =========================================================================
+=====  ===============  ==========  ========  ======  ======  ===================================================================
 Chain  Latch            From clock  To clock  x (um)  y (um)  After flop
-=====  ===============  ==========  ========  ======  ======  =========================================================================
-0      scan_lockup_0_0  core_clk    rx_clk    648.0   1759.6  ``u_core.u_rx_fifo.read_gray[1]$_DFF_PN0_``
-0      scan_lockup_0_1  rx_clk      core_clk  635.5   1646.2  ``u_core.u_rx_fifo.g_entry[4].word[12]$_DFF_P_``
-0      scan_lockup_0_2  core_clk    spi_sck   635.0   1510.1  ``u_core.trial[0].u_trial.u_key_equation.select_low_window[0]$_DFF_PN0_``
-0      scan_lockup_0_3  spi_sck     core_clk  671.0   1502.5  ``u_core.u_spi.request_data[0]$_DFFE_PN0P_``
-1      scan_lockup_1_0  core_clk    spi_sck   722.4   1445.8  ``u_core.u_registers.erasures[7]$_DFFE_PN0P_``
-1      scan_lockup_1_1  spi_sck     core_clk  763.2   1358.9  ``u_core.u_spi.shift_out[4]$_DFF_PN0_``
-1      scan_lockup_1_2  core_clk    rx_clk    741.1   1672.7  ``u_core.u_receive.syndrome_sum[23]$_DFF_PN0_``
-1      scan_lockup_1_3  rx_clk      core_clk  829.4   1423.2  ``_61483_``
-2      scan_lockup_2_0  core_clk    rx_clk    862.1   1434.5  ``u_core.u_registers.u_discarded_sync.q[7]$_DFF_PN0_``
-2      scan_lockup_2_1  rx_clk      core_clk  866.4   1464.8  ``u_core.u_counters.discarded_count_gray[7]$_DFFE_PN0P_``
-3      scan_lockup_3_0  core_clk    rx_clk    1159.7  621.8   ``u_core.u_tx_fifo.g_entry[12].word[9]$_DFF_P_``
-3      scan_lockup_3_1  rx_clk      core_clk  1440.0  421.5   ``u_core.u_tx_link.tx_data[0]$_DFF_PN0_``
-=====  ===============  ==========  ========  ======  ======  =========================================================================
+=====  ===============  ==========  ========  ======  ======  ===================================================================
+0      scan_lockup_0_0  core_clk    rx_clk    524.6   1634.8  ``u_core.trial[0].u_trial.u_key_equation.window[14][4]$_SDFF_PP0_``
+0      scan_lockup_0_1  rx_clk      core_clk  587.0   1627.3  ``u_core.u_rx_fifo.g_entry[3].word[0]$_DFF_P_``
+1      scan_lockup_1_0  core_clk    rx_clk    689.3   1650.0  ``u_core.u_rx_fifo.u_write_pointer_sync.q[1]$_DFF_PN0_``
+1      scan_lockup_1_1  rx_clk      core_clk  836.6   1256.8  ``_59524_``
+2      scan_lockup_2_0  core_clk    spi_sck   988.3   1139.7  ``u_core.trial[2].u_trial.u_key_equation.step[0]$_DFF_PN0_``
+2      scan_lockup_2_1  spi_sck     core_clk  963.4   1207.7  ``u_core.u_spi.edge_count[4]$_DFFE_PN0P_``
+3      scan_lockup_3_0  core_clk    rx_clk    1325.8  1445.8  ``u_core.trial[2].u_trial.u_key_equation.window[7][7]$_SDFF_PP0_``
+3      scan_lockup_3_1  rx_clk      core_clk  1447.7  421.5   ``u_core.u_tx_link.tx_data[0]$_DFF_PN0_``
+=====  ===============  ==========  ========  ======  ======  ===================================================================
 
 The full flop order, one line per flop in shift order from scan_in with its position, clock and location, is written for the hand-off by::
 
@@ -304,7 +300,7 @@ The full flop order, one line per flop in shift order from scan_in with its posi
 
 The instance names are those of the database. In the Verilog netlist they appear as escaped identifiers, without the backslashes before the brackets.
 
-The evidence is the scan shift simulation (scripts/scan_shift.sh) of R12's final netlist in Icarus. It shifts a pattern and a walking one through all four chains at 25 MHz, with test_mode and scan_en high and the three clock pins driven together, and measures each chain's length at scan_out. The check ran inside R12's ``make signoff`` with the chain listing beside the netlist, and it passed with the four lengths above in 1,205 shift cycles. The shift mode is also timed in R12's sign-off at all three corners, with at least 3.205 ns of setup and recovery slack at the slow corner and +0.208 ns of tx hold slack at the fast corner, as in the functional mode. The four-state reset check of R12 shows every control output, scan_out included, known after reset.
+The evidence is the scan shift simulation (scripts/scan_shift.sh) of R15's final netlist in Icarus. It shifts a pattern and a walking one through all four chains at 25 MHz, with test_mode and scan_en high and the three clock pins driven together, and measures each chain's length at scan_out. The check ran inside R15's ``make signoff`` with the chain listing beside the netlist, and it passed with the four lengths above in 1,212 shift cycles. The shift mode is also timed in R15's sign-off at all three corners, with at least 2.998 ns of setup and recovery slack at the slow corner and +0.222 ns of tx hold slack at the fast corner, as in the functional mode. The four-state reset check of R15 shows every control output, scan_out included, known after reset.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -336,14 +332,14 @@ A macro's bit is set by any mismatch during the run. The failing address and bit
 
 A run takes 2,571 core cycles from the start pulse to the release of the datapath, 19.3 us at 133 MHz. The march itself is 10 operations at each of 256 addresses, 2,560 cycles, and the rest is the hand-over of the macros to their BIST ports with idle cycles on both sides. The SPI write reaches the controller a few core cycles after its last data edge. Polling MBIST about 25 us after the write, or until BUSY clears, is therefore enough.
 
-The evidence is the testbench's mbist run on R12's final netlist in the gate-level simulation of sign-off, which passed from three random starts and from all ones, as every bench run did there on the synthesized and the final netlist (gatesim, 24 of 24 items). The mbist run starts MBIST over SPI while one codeword leaves, one waits and one arrives, and it checks BUSY and STATUS during the run, DONE alone at the end, DISCARDED, that a codeword sent during the run is ignored, and that decoding resumes after the next rx_sof. The SRAMs there are the kit's behavioural models, which never fail, so the failure report has been exercised only on the RTL. The unit bench of the MBIST controller injects a stuck-at-one bit in recv_bank2, a stuck-at-zero bit in error_bank1 and an address alias in recv_bank4, and it reads the macro bits 0x04, 0x80 and 0x10 for them. The run time of 2,571 cycles is from that bench.
+The evidence is the testbench's mbist run on R15's final netlist in the gate-level simulation of sign-off, which passed from three random starts and from all ones, as every bench run did there on the synthesized and the final netlist (gatesim, 24 of 24 items). The mbist run starts MBIST over SPI while one codeword leaves, one waits and one arrives, and it checks BUSY and STATUS during the run, DONE alone at the end, DISCARDED, that a codeword sent during the run is ignored, and that decoding resumes after the next rx_sof. The SRAMs there are the kit's behavioural models, which never fail, so the failure report has been exercised only on the RTL. The unit bench of the MBIST controller injects a stuck-at-one bit in recv_bank2, a stuck-at-zero bit in error_bank1 and an address alias in recv_bank4, and it reads the macro bits 0x04, 0x80 and 0x10 for them. The run time of 2,571 cycles is from that bench.
 
 Pad order
 ---------
 
 Pads are numbered clockwise as seen from above the die, starting with pad 1, the west-most pad of the north row. The north row is numbered from west to east (1 to 14), the east row from north to south (15 to 32), the south row from east to west (33 to 46) and the west row from south to north (47 to 64). The package's pin numbers follow from the bonding diagram, which is not part of this repository.
 
-The table is generated by scripts/pad_order.py from R12's final database and flow/pads.tsv, and it is the same as R08's. The script reads each pad cell and its bond pad from the database and names the pad by the port whose pin shape lies on that bond pad. The coordinates are the centre of the bondpad_70x70 instance, in um from the lower-left corner of the die. The script fails if a pad of the table is missing from the database, if the database holds a pad that the table lacks, if a pad is on another side or out of its order, if a pad has no bond pad or its bond pad carries another net, or if a port reaches no pad.
+The table is generated by scripts/pad_order.py from R15's final database and flow/pads.tsv, and it is the same as those of R12 and R08. The script reads each pad cell and its bond pad from the database and names the pad by the port whose pin shape lies on that bond pad. The coordinates are the centre of the bondpad_70x70 instance, in um from the lower-left corner of the die. The script fails if a pad of the table is missing from the database, if the database holds a pad that the table lacks, if a pad is on another side or out of its order, if a pad has no bond pad or its bond pad carries another net, or if a port reaches no pad.
 
 .. Generated by scripts/pad_order.py from 6_final.odb and flow/pads.tsv
 
@@ -419,21 +415,21 @@ Pad  Name         Side   Function     Direction  Cell                 Bond pad x
 Known misses
 ------------
 
-R12 ends in SIGNOFF PASS, with all 29 checks of sign-off passed (frozen, rebuilt, levels, faults and record are not applicable). The five checks that failed on R08 (rtl, crossings, grid, ir and clocks) pass on R12. Of the project's own checks only the one-trial power ratio fails, and it is the one entry in signoff/pending. ``make signoff`` therefore ends with an error, after it has built and read back the hand-off views.
+R15 ends in SIGNOFF PASS, with all 29 checks of sign-off passed (frozen, rebuilt, levels, faults and record are not applicable). The five checks that failed on R08 (rtl, crossings, grid, ir and clocks) pass on R12 and on R15. Of the project's own checks only the one-trial power ratio fails, and it is listed in signoff/pending. ``make signoff`` therefore ends with an error, after it has built and read back the hand-off views.
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
-     - R12 figure
+     - R15 figure
      - What it means for integration
    * - one-trial power
-     - 0.603 of full load with trial 0 alone and 0.644 with trial 2 alone on 12 erasures, against 0.50 (standard cells, 18.39 and 19.64 mW against 30.47 mW, typical corner, extracted parasitics). Idle is 0.113 (limit 0.15).
+     - 0.575 of full load with trial 0 alone and 0.615 with trial 2 alone on 12 erasures, against 0.50 (standard cells, 14.79 and 15.83 mW against 25.74 mW, typical corner, extracted parasitics). Idle is 0.089 (limit 0.15).
      - none for the board, since the full-load power above is not affected
 
-Sign-off's notes on R12 say what its passes leave out. The rtl and equiv checks compare with scan_en and test_mode at 0 and leave the four scan outputs out, and one of the 15,012 rtl compare points (root_found of trial 2) rests on 20,000 random cycles rather than a proof. DRC and LVS take the SRAMs, the pad cells and the pad fillers as the kit's black boxes, and DRC does not count 838 markers inside the pad cells, where a bond pad meets its I/O cell. The power figure takes its activity from a simulation without cell delays, so glitch power is left out.
+Sign-off's notes on R15 say what its passes leave out. The rtl and equiv checks compare with scan_en and test_mode at 0 and leave the four scan outputs out. Within that, the rtl check proves every output, register and macro input of the final netlist equal to the RTL, with no compare point left to random simulation. DRC and LVS take the SRAMs, the pad cells and the pad fillers as the kit's black boxes, and DRC does not count 838 markers inside the pad cells, where a bond pad meets its I/O cell. The power figure takes its activity from a simulation without cell delays, so glitch power is left out.
 
-R12 was built from commit 6f05667, whose RTL gives the CODE_LENGTH handshake an acknowledge. The directed run length_stop, which writes CODE_LENGTH twice while rx_clk is stopped, passed on R12's final netlist in the gate-level simulation of sign-off from all four starts.
+R15 was built from commit 57d2d80, whose RTL gives the CODE_LENGTH handshake an acknowledge. The directed run length_stop, which writes CODE_LENGTH twice while rx_clk is stopped, passed on R15's final netlist in the gate-level simulation of sign-off from all four starts.
 
 Timing at the SRAM pins, the SRAM power and the MBIST timing rest on the kit's Liberty views of the macros, so those figures are estimates.
 

@@ -50,7 +50,7 @@ R12 is the closing run of release 1.1. Both columns are read from the runs' sign
      - 25.74 mW
    * - one_trial (trial 0)
      - 18.39 mW, 0.603
-     - 14.80 mW, 0.575
+     - 14.79 mW, 0.575
    * - one_trial_erasures (trial 2, 12 erasures)
      - 19.64 mW, 0.644
      - 15.83 mW, 0.615
@@ -183,6 +183,13 @@ runs/r15_layout.png is the finished GDS with seal ring and fill.
 Checked and left
 ----------------
 
-The kit's antenna deck, run on R15's routed GDS with the credit for a protecting diode taken away (a stricter reading, since the kit's deck also counts a driver that only a higher metal joins), flags one net: two gate fingers of _42231_ (an sg13g2_a221oi_1 in trial 1's key equation) reach a cumulative ratio of 200.5 at Metal4, against 200. R14's routed database before its ECO gave the same. Sign-off's antenna check, the router's and the kit's own deck pass it, and it was left as it is.
+The kit's antenna deck, run on R15's routed GDS with the credit for a protecting diode taken away (a stricter reading, since the kit's deck also counts a driver that only a higher metal joins), flags one net: two gate fingers of _42231_ (an sg13g2_a221oi_1 in trial 1's key equation) reach a cumulative ratio of 200.5 at Metal4, against 200. R14's routed database before its ECO gave the same. Sign-off's antenna check and the router's pass it, and the kit's own deck gives 0 markers on the same GDS, so it was left as it is.
 
-Not run in R15: the synthesis to routing stages (taken from R14, see above), and ``signoff run --release``, which would fail mutants (signoff/pending, mutants_release).
+After the run, ``signoff run signoff/gomelo.toml --release`` on the same build folder, with its own --out and 4 threads, gave::
+
+   SIGNOFF FAIL gomelo (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The record check compared the figures with runs/signoff.csv and passed (17 of 17). At a release only the chip testbench counts for mutants, and it is fixed for this release, so mutant 4, which the extra testbench catches, survives there (signoff/pending, mutants_release).
+
+Not run in R15: the synthesis to routing stages, taken from R14 as described above.

@@ -2,9 +2,9 @@
 
 Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(255,239) outer code of satellite receivers, in IHP SG13G2. Symbols arrive from the demodulator FPGA at up to 100 Msym/s with a 3-bit reliability each. Three trial decoders erase 0, 6 and 12 of the least reliable positions and decode errors and erasures at once, and the trial whose corrections carry the lowest reliability sum wins. The corrected codewords leave at a constant latency on the transmit port. The core runs at 133 MHz with eight SRAMs in a 64-pad ring.
 
-![Layout of run R12 with seal ring and fill](runs/r12_layout.png)
+![Layout of run R15 with seal ring and fill](runs/r15_layout.png)
 
-**Status: not signed off.** Release 1.2 (power recovery) is not released. Its closing run R14 built the routed database with 0 router markers, but its ECO stage stops on three held clock nets that the router leaves unrouted (runs/r14_signoff.rst, signoff/pending). Sign-off of the routed database before the ECO fails only on what the ECO repairs (hold -0.008 ns at fast, SRAM A_BIST_EN slew, one capacitance pin); it shows full-load standard-cell power 25.74 mW against R12's 30.47, one-trial ratios 0.575 and 0.615 against 0.50, and idle 0.089. The last signed-off database stays R12 (SIGNOFF PASS, 29 checks, runs/r12_signoff.rst), released as 1.1 (doc/release_1.1.rst), with the one-trial power ratio failing among the own checks.
+**Status: not signed off.** Release 1.2 (power recovery, doc/release_1.2.rst) carries the database of run R15, which gives SIGNOFF PASS with all 29 checks of sign-off passed (runs/r15_signoff.rst). One of the project's own targets is still missed: one-trial power is 0.575 of full load with trial 0 and 0.615 with trial 2 at 12 erasures, against 0.50 (signoff/pending). Release 1.2 lowered full-load standard-cell power from 30.47 to 25.74 mW and idle from 3.45 to 2.28 mW. A sign-off run with --release fails mutants alone, because the fixed chip testbench catches 25 of the 30 mutants (signoff/pending). Release 1.1 (R12) builds from its tag.
 
 ## RTL freeze and changes after it
 
@@ -14,23 +14,24 @@ The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core r
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.235 ns (func and mbist), +3.205 ns (shift) | R12 sign-off |
-| Hold at every corner | slack >= 0 | +0.051 ns worst (fast); tx outputs +0.208 ns at fast against the forwarded clock | R12 sign-off |
-| Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R12 sign-off |
-| Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R12 sign-off |
-| Gate-level simulation, MBIST over SPI included | every bench run passes | every run passes on the synthesized and final netlists from three random starts and all ones | R12 sign-off |
-| Flops behind clock gates | >= 85% | 92.4% of 4,668 flops and lockup latches (4,656 scan flops, 12 latches; final netlist) | R12, scripts/gated_flops.py |
-| Idle power / full load | <= 15% | 11.3% (3.45 of 30.47 mW, typical, extracted) | R12, scripts/power_ratios.sh |
-| One-trial power / full load, any one trial | <= 50% | 60.3% (trial 0), 64.4% (trial 2 with 12 erasures): missed, see signoff/pending | R12, scripts/power_ratios.sh |
-| No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R12, scripts/power_ratios.sh |
-| Static IR drop per rail, fed at the pads | <= 1.6% at full load | 0.30% on VDD, 0.30% on VSS | R12 sign-off |
-| Core outline | 4:3, taller than wide, 52% | 1,090.56 x 1,455.30 um, 52.13% (scan-mapped netlist), 57.1% as placed | R12, scripts/check_floorplan.py |
-| Die area (goal at freeze) | <= 4,021,000 um2 | 4,020,876 um2 | R12 sign-off |
-| Placed cells | about 30,000 | 36,384 synthesized cells; 41,124 placed with clock tree, repair buffers and diodes | R12 sign-off |
-| Scan | 4 chains, equal within one flop, 25 MHz | 1,164 flops each; shift simulation passes every chain of the final netlist | R12, scripts/scan_shift.sh |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | R12 sign-off, scripts/check_floorplan.py |
-| DRC, LVS | clean | both clean (markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted) | R12 sign-off |
-| Electrical | slew, capacitance, fanout within limits | no pin over its limit at any corner; sign-off holds the 17 listed pad pins that face the board to their delay tables' range and does not judge their slew | R12 sign-off |
+| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.175 ns (func and mbist), +2.998 ns (shift) | R15 sign-off |
+| Hold at every corner | slack >= 0 | +0.041 ns worst (fast); tx outputs +0.222 ns at fast against the forwarded clock | R15 sign-off |
+| SPI MOSI, budget from the falling spi_sck edge | slack >= 0 | setup +1.472 / +2.465 / +3.001 ns (slow / typical / fast), hold +25.25 ns or more | R15 sign-off, scripts/port_slack.tcl |
+| Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, R15 sign-off |
+| Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, R15 sign-off |
+| Gate-level simulation, MBIST over SPI included | every bench run passes | every run passes on the synthesized and final netlists from three random starts and all ones | R15 sign-off |
+| Flops behind clock gates | >= 85% | 95.4% of 4,691 flops and lockup latches (4,683 scan flops, 8 latches; final netlist) | R15, scripts/gated_flops.py |
+| Idle power / full load | <= 15% | 8.9% (2.28 of 25.74 mW, typical, extracted) | R15, scripts/power_ratios.sh |
+| One-trial power / full load, any one trial | <= 50% | 57.5% (trial 0), 61.5% (trial 2 with 12 erasures): missed, see signoff/pending | R15, scripts/power_ratios.sh |
+| No SRAM enabled while idle | none | no A_MEN activity in the idle run on the final netlist | R15, scripts/power_ratios.sh |
+| Static IR drop per rail, fed at the pads | <= 1.6% at full load | 0.28% on VDD, 0.24% on VSS | R15 sign-off |
+| Core outline | 4:3, taller than wide, 52% | 1,090.56 x 1,455.30 um, 51.99% (scan-mapped netlist), 56.5% as placed | R15, scripts/check_floorplan.py |
+| Die area (goal at freeze) | <= 4,021,000 um2 | 4,020,876 um2 | R15 sign-off |
+| Placed cells | about 30,000 | 35,498 synthesized cells; 39,577 placed with clock tree, repair buffers and diodes | R15 sign-off |
+| Scan | 4 chains, equal within one flop, 25 MHz | 1,171, 1,171, 1,171 and 1,170 flops; shift simulation passes every chain of the final netlist | R15, scripts/scan_shift.sh |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | R15 sign-off, scripts/check_floorplan.py |
+| DRC, LVS | clean | both clean (markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted) | R15 sign-off |
+| Electrical | slew, capacitance, fanout within limits | no pin over its limit at any corner; sign-off holds the 17 listed pad pins that face the board to their delay tables' range and does not judge their slew | R15 sign-off |
 
 ## Layout of the repository
 
