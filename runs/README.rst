@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13, R14, R15). P1 to P4 are power attempts judged at the tree stage, and T4 a sizing run at four trials. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13, R14, R15, R16). P1 to P4 are power attempts judged at the tree stage, and T4 a sizing run at four trials. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,17 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 0 router markers, DRC and LVS clean
      - 56.5% as placed
      - SIGNOFF PASS, 29 checks; full load 25.74 mW, one trial 0.575 and 0.615 (R15 record)
+   * - R16
+     - 57d2d80
+     - make signoff from a clean checkout, GDS, sign-off, own checks, views
+     - 39,577
+     - +0.175 (sign-off)
+     - 0.00
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 56.5% as placed
+     - an empty build folder gives R15's databases bit for bit (R16 record)
 
 
 RTL freeze

@@ -64,6 +64,6 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, and the clock report |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
-CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 5cae5b4, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 619 s with THREADS=4 (538 s with THREADS=8 at 94b9225).
+CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone at tag v1.2, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 626 s with THREADS=4.
 
 build/ is a link to a cache folder on the build machine and is never committed; a clean checkout builds everything from the committed files.
