@@ -35,8 +35,8 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan, sized by size_floorplan.py from the scan-mapped netlist
-export DIE_AREA = 0 0 1831 2196
-export CORE_AREA = 370.08 366.66 1460.64 1821.96
+export DIE_AREA = 0 0 1911 2302
+export CORE_AREA = 370.08 366.66 1540.80 1927.80
 export FOOTPRINT_TCL = $(GOMELO_ROOT)/flow/pad_ring.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(GOMELO_ROOT)/flow/tracks.tcl

@@ -1,14 +1,15 @@
 // Shared parameters and GF(2^8) arithmetic of the CCSDS RS(255,239) code
 package gomelo_pkg;
 
-  // Sizing: three trials bring the placed design nearest 30,000 cells
-  localparam int TRIALS = 3;
+  // Sizing: four trials, the specification's planned size, so that any one
+  // trial alone stays within half of full-load power
+  localparam int TRIALS = 4;
   localparam logic [3:0] TRIAL_MASK = 4'((1 << TRIALS) - 1);
   localparam logic [15:0] ERASURES_MASK = 16'((1 << (4 * TRIALS)) - 1);
 
-  // Register reset values: every trial on, erasing 0, 6 and 12 positions
+  // Register reset values: every trial on, erasing 0, 4, 8 and 12 positions
   localparam logic [3:0] TRIAL_ENABLE_RESET = TRIAL_MASK;
-  localparam logic [15:0] ERASURES_RESET = 16'h0c60;
+  localparam logic [15:0] ERASURES_RESET = 16'hc840;
   localparam int ERASURE_SLOTS = 12;
   localparam int SYNDROMES = 16;
 

@@ -87,8 +87,9 @@ max = 300
 figure = "bench_max_latency_cycles"
 max = 640
 
-# Outline, fixed at RTL freeze: a die of 1,831 x 2,196 um around the 4:3 core,
-# which the scan-mapped netlist fills to 52%
+# Outline of the four-trial chip: a die of about 1,911 x 2,302 um around the 4:3 core,
+# which the scan-mapped netlist fills to 52%, with about 2% of cell area for the
+# power changes made before the outline is fixed again
 [[goal]]
 figure = "die_area_um2"
-max = 4021000
+max = 4440000
