@@ -1,7 +1,7 @@
 # Reference model, schedule proof and testbench vectors
 
 PYTHON ?= python3
-MODEL_MUTATIONS := dual-table failure-rule sorter-tie select-tie
+MODEL_MUTATIONS := dual-table failure-rule sorter-tie select-tie three-trials
 
 .PHONY: cases model-test schedule
 

@@ -6,8 +6,8 @@ FIELD_POLY = 0x187
 PARITY = 16
 FIRST_ROOT = 120
 ERASURE_SLOTS = 12
-TRIALS = 3
-DEFAULT_ERASURES = (0, 6, 12)
+TRIALS = 4
+DEFAULT_ERASURES = (0, 4, 8, 12)
 MIN_LENGTH = 33
 MAX_LENGTH = 255
 RELIABILITY_LEVELS = 8
@@ -337,7 +337,18 @@ def unpack_erasures(register):
     return [register >> (4 * k) & 0xF for k in range(TRIALS)]
 
 
-def gmd_decode(received_dual, reliabilities, n, trial_enable_mask=0x7, erasure_counts=DEFAULT_ERASURES):
+def pack_erasures(counts):
+    if len(counts) != TRIALS or not all(0 <= count <= 0xF for count in counts):
+        raise ValueError(f"erasure counts {counts} do not fit {TRIALS} fields of 4 bits")
+    return sum(count << (4 * k) for k, count in enumerate(counts))
+
+
+# Register reset values
+ENABLE_RESET = (1 << TRIALS) - 1
+ERASURES_RESET = pack_erasures(DEFAULT_ERASURES)
+
+
+def gmd_decode(received_dual, reliabilities, n, trial_enable_mask=ENABLE_RESET, erasure_counts=DEFAULT_ERASURES):
     _check_codeword(received_dual, reliabilities, n)
     received = [to_conventional(symbol) for symbol in received_dual]
     handover = receive_handover(received, reliabilities, n)

@@ -89,8 +89,9 @@ def erasure_pattern(rng, n, sorted_slots, other_errors):
 
 def length_degree_case(rng, n=255, attempts=200):
     """Word on which the 12-erasure trial ends with L = 14 but a locator of
-    degree 13 and 13 roots, and which the trials with 0 and 6 erasures do
-    not decode either."""
+    degree 13 and 13 roots, and which no trial with fewer default erasures
+    decodes either."""
+    fewer = [e for e in model.DEFAULT_ERASURES if e < model.ERASURE_SLOTS]
     for _ in range(attempts):
         codeword = random_codeword(rng, n)
         reliabilities = erasure_profile(rng, n)
@@ -119,7 +120,7 @@ def length_degree_case(rng, n=255, attempts=200):
         trial = model.trial_decode(received, reliabilities, n, 12)
         if (trial.length, trial.degree, trial.roots) != (14, 13, 13):
             continue
-        if all(model.trial_decode(received, reliabilities, n, e).fail for e in (0, 6)):
+        if all(model.trial_decode(received, reliabilities, n, e).fail for e in fewer):
             return codeword, received, reliabilities
     raise RuntimeError("no length-versus-degree case found")
 
@@ -139,11 +140,15 @@ def sorter_tie_case(rng, n=255):
     return codeword, received, reliabilities
 
 
+# Erasure counts for the select tie: 15 is taken as 12
+SELECT_TIE_ERASURES = (8, 15, 4, 0)
+
+
 def select_tie_case(rng, n=255):
-    """Two codewords at equal reliability sum 8. With erasure counts 8, 12
-    and 4 for trials 0 to 2, trial 0 finds the first and trials 1 and 2 the
-    second, so only the tie rule picks trial 0. Returns the received word,
-    the reliabilities and trial 0's codeword."""
+    """Two codewords at equal reliability sum 8. With SELECT_TIE_ERASURES,
+    trial 0 finds the first and trials 1 to 3 the second, so only the tie
+    rule picks trial 0. Returns the received word, the reliabilities and
+    trial 0's codeword."""
     first = random_codeword(rng, n)
     support = rng.sample(range(n), 17)
     difference = minimum_weight_codeword(support, n)

@@ -85,6 +85,13 @@ def test_package_constants():
         found = re.search(name + r"\s*=\s*\d+'h([0-9a-fA-F]+)", text)
         check(found is not None and int(found.group(1), 16) == value, f"package {name}")
 
+    # Trial count and ERASURES reset value
+    found = re.search(r"int\s+TRIALS\s*=\s*(\d+)", text)
+    check(found is not None and int(found.group(1)) == model.TRIALS == len(model.DEFAULT_ERASURES), "package TRIALS")
+    found = re.search(r"ERASURES_RESET\s*=\s*16'h([0-9a-fA-F_]+)", text)
+    package_reset = int(found.group(1).replace("_", ""), 16) if found else None
+    check(package_reset == model.ERASURES_RESET, "package ERASURES_RESET")
+
 
 def test_encoder(rng):
     check(len(model.GENERATOR) == model.PARITY + 1 and model.GENERATOR[-1] == 1, "generator degree")
@@ -204,7 +211,7 @@ def test_sorter(rng):
 
     codeword, received, reliabilities = patterns.sorter_tie_case(rng)
     result = model.gmd_decode([model.to_dual(s) for s in received], reliabilities, len(received))
-    check(result.winner == 2 and [model.to_conventional(s) for s in result.output_dual] == codeword, "sorter tie word")
+    check(result.winner == 3 and [model.to_conventional(s) for s in result.output_dual] == codeword, "sorter tie word")
 
 
 def _word_and_profile(rng, n):
@@ -222,12 +229,16 @@ def test_select(rng):
     received, reliabilities, first = patterns.select_tie_case(rng)
     n = len(received)
     dual = [model.to_dual(s) for s in received]
-    result = model.gmd_decode(dual, reliabilities, n, 0x7, [8, 15, 4])
+    counts = list(patterns.SELECT_TIE_ERASURES)
+    result = model.gmd_decode(dual, reliabilities, n, 0xF, counts)
     sums = [t.sum for t in result.trials]
-    check(not any(t.fail for t in result.trials) and len(set(sums)) == 1, "select tie word has equal sums")
+    check(len(result.trials) == 4 and not any(t.fail for t in result.trials), "select tie word decoded by four trials")
+    check(len(set(sums)) == 1, "select tie word has equal sums")
+    finders = [k for k, t in enumerate(result.trials) if corrected(received, t) == first]
+    check(finders == [0], "select tie word: trial 0 alone finds the first codeword")
     check(result.winner == 0 and [model.to_conventional(s) for s in result.output_dual] == first, "select tie word")
 
-    result = model.gmd_decode(dual, reliabilities, n, 0x6, [8, 15, 4])
+    result = model.gmd_decode(dual, reliabilities, n, 0xE, counts)
     check(result.winner == 1 and [model.to_conventional(s) for s in result.output_dual] != first, "disabled trial 0")
     check(model.gmd_decode(dual, reliabilities, n, 0x0).fail, "no trial enabled")
 
@@ -239,7 +250,8 @@ def test_erasure_clamp(rng):
         for erasures in (13, 14, 15):
             trial = model.trial_decode(received, reliabilities, 255, erasures)
             check(trial.errors == reference.errors and trial.fail == reference.fail, f"ERASURES field {erasures}")
-    check(model.unpack_erasures(0x0C60) == [0, 6, 12], "ERASURES reset value")
+    check(model.unpack_erasures(0xC840) == [0, 4, 8, 12], "ERASURES fields")
+    check(model.ERASURES_RESET == 0xC840 and model.ENABLE_RESET == 0xF, "ERASURES and TRIAL_ENABLE reset values")
 
 
 def test_input_rule():
@@ -267,6 +279,16 @@ def apply_mutation(name):
         model.sort_least_reliable = lambda reliabilities: sorted(
             range(len(reliabilities)), key=lambda a: (reliabilities[a], -a)
         )[: model.ERASURE_SLOTS]
+    elif name == "three-trials":
+        # gmd_decode binds its defaults when it is defined, so it is wrapped
+        model.TRIALS = 3
+        model.DEFAULT_ERASURES = (0, 6, 12)
+        model.ENABLE_RESET = 0x7
+        model.ERASURES_RESET = 0x0C60
+        decode = model.gmd_decode
+        model.gmd_decode = lambda dual, reliabilities, n, mask=0x7, counts=(0, 6, 12): decode(
+            dual, reliabilities, n, mask, counts
+        )
     elif name == "select-tie":
         def last_on_tie(trials):
             candidates = [k for k, t in enumerate(trials) if t.enabled and not t.fail]
@@ -296,7 +318,7 @@ TESTS = (
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mutate", choices=("dual-table", "failure-rule", "sorter-tie", "select-tie"))
+    parser.add_argument("--mutate", choices=("dual-table", "failure-rule", "sorter-tie", "select-tie", "three-trials"))
     args = parser.parse_args()
     if args.mutate:
         apply_mutation(args.mutate)

@@ -41,7 +41,7 @@ if {$annotation < 95.0} {
 
 # Units by instance name, first match wins
 set units {}
-foreach k {0 1 2} {
+foreach k {0 1 2 3} {
   lappend units u_core.trial\[$k\].u_trial.u_key_equation "trial $k K"
   lappend units u_core.trial\[$k\].u_trial.u_chien_forney "trial $k C"
   lappend units u_core.trial\[$k\].u_trial "trial $k rest"
