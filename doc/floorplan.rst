@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Gomelo-RSD sits in a 1,831 x 2,196 um die, with one ring of 64 pads around a 1,090.56 x 1,455.30 um core. Symbols come in on the west side and leave on the east side, clock, reset and SPI enter from the north, and the scan pads are on the south. The eight SRAMs form one block in the south-west of the core, and the three trials fill the field above it. A 350 um square at the north-east corner of the core stays empty for the temperature and total-dose monitor that is added at assembly.
+Gomelo-RSD sits in a 1,911 x 2,302 um die, with one ring of 64 pads around a 1,170.72 x 1,561.14 um core. Symbols come in on the west side and leave on the east side, clock, reset and SPI enter from the north, and the scan pads are on the south. The eight SRAMs form one block in the south-west of the core, and the four trials fill the field above it. A 350 um square at the north-east corner of the core stays empty for the temperature and total-dose monitor that is added at assembly.
 
 All coordinates below are in um from the lower-left corner of the die. The flow scripts compute every position from a few rules and two tables (flow/pads.tsv for the pad ring, flow/macros.tsv for the banks), so a change of core size moves everything with it.
 
@@ -15,26 +15,26 @@ The core is sized from the synthesized netlist, counted as it stands after the f
 
    * - Quantity
      - Value
-   * - cells without buffers and ties (TRIALS = 3)
-     - 28,855
+   * - cells without buffers and ties (TRIALS = 4)
+     - 35,769
    * - flops
-     - 4,820
+     - 5,834
    * - cell area, scan-mapped
-     - 556,992 um2
+     - 682,920 um2
    * - macro area, eight banks
      - 267,740 um2
    * - core area
-     - 1,587,092 um2 (51.96% utilization)
+     - 1,827,658 um2 (52.02% utilization)
    * - core, 4:3 taller than wide
-     - 1,090.56 x 1,455.30 um (2,272 sites, 385 rows)
+     - 1,170.72 x 1,561.14 um (2,439 sites, 413 rows)
    * - die
-     - 1,831 x 2,196 um
+     - 1,911 x 2,302 um
 
 The core width is rounded to the 0.48 um site and the height to the 3.78 um row. Its lower-left corner, (370.08, 366.66), lies on the row grid of the die so that tracks and rows line up.
 
 A pad row is 320 um deep: 180 um of pad, a 70 um bond pad and 70 um to the seal ring. On rows of 14 and 18 pads of 80 um each, plus 40 um for the I/O fillers that supply pads need beside their neighbours, the pads alone would allow 1,800 x 2,120 um. The core and its ring need more, so the die is the core plus 320 um of pad row and 50 um for the core ring on each side. The core ring itself takes 28 um (two 10 um rings, 3 um apart, 5 um from the core), and the rest is room for the joints between pads and ring.
 
-The plan assumed 470,000 um2 of cells at four trials. The first synthesis gave 35,506 cells and 676,158 um2 at four trials, about 6,500 cells a trial instead of 5,000, so the chip has three trials. Even so the cells take 18% more area than the plan assumed, which makes the die somewhat larger than the plan's 1,800 x 2,120 um. At four trials the same rules would give a 1,166.88 x 1,557.36 um core in a 1,907 x 2,298 um die.
+The plan assumed 470,000 um2 of cells at four trials, about 5,000 cells a trial. A trial takes about 8,800 cells once placed, and the four-trial netlist needs 682,920 um2 scan-mapped, 45% more than the plan, so the die is larger than the plan's 1,800 x 2,120 um. Releases 1.0 to 1.2 had three trials in a 1,831 x 2,196 um die with a 1,090.56 x 1,455.30 um core. The specification's die-area goal of 4,440,000 um2 leaves about 2% of cell area for later power changes over the 4,399,122 um2 of this die.
 
 Pad ring
 --------
@@ -62,14 +62,14 @@ The order in flow/pads.tsv is the order of the pad instances in rtl/gomelo_chip.
 
 We chose the order from the data flow and the keep-out:
 
-* The keep-out takes the last 350 um of the north and east core edges, so no signal may enter there. The last five pads of the north row and the last five of the east row are therefore supply pads (on this die north pad 9 starts at x = 1,087 and the keep-out at x = 1,110.64).
+* The keep-out takes the last 350 um of the north and east core edges, so no signal may enter there. The last five pads of the north row and the last five of the east row are therefore supply pads (on this die north pad 9 starts at x = 1,140 and the keep-out at x = 1,190.80).
 * The rx group sits in the middle of the west row, next to the receive stage. rx_data runs in bit order, with rx_clk in the middle of the group so that its skew to every data bit stays small.
 * The tx group fills the east row below the keep-out, with tx_clk in its middle for the same reason. The one IOVSS pad among the tx pads gives the 16 mA drivers a return close by. The other IO supply pads of that side had to go above the group.
 * core_clk is close to the middle of the north row, between a VDD and a VSS pad. The SPI pads sit west of it, near the register file and the MBIST controller.
 * test_mode and scan_en are in the middle of the south row, because scan_en reaches every flop. The chain inputs are west of them and the outputs east of them.
 * The twelve core supply pads are spread over all four sides: three VDD and three VSS on the north, one of each on the other sides.
 
-Each row is filled evenly, so every pad has an I/O filler on both sides (4.7 um on the north and south rows, 6.1 um on the east and west rows of this die). pad_ring.tcl places the pads, the corners, the fillers and the bond pads, and joins the pad rails by abutment.
+Each row is filled evenly, so every pad has an I/O filler on both sides (5 um on the north and south rows and about 5.8 um on the east and west rows of this die). pad_ring.tcl places the pads, the corners, the fillers and the bond pads, and joins the pad rails by abutment.
 
 Banks
 -----
@@ -107,14 +107,14 @@ Every bank has a placement blockage as its halo: 40 um on the pin edge, 10 um on
 Placement regions
 -----------------
 
-The receive block ends at x = 1,101.28 and the error row at x = 1,213.44, which leaves a strip of 247 to 359 um along the east edge for trial select and the output stage. That strip is open at the east mouth of the channel and faces the tx pads. Above the upper receive row (from y = 960.14 with its halo) the trial field spans the full core width, less the keep-out. The plan puts the receive stage at the middle of the west edge, select and output in the east strip, and control, the register file and MBIST near the SPI pads in the north.
+The receive block ends at x = 1,101.28 and the error row at x = 1,213.44, which leaves a strip of 327 to 440 um along the east edge for trial select and the output stage. That strip is open at the east mouth of the channel and faces the tx pads. Above the upper receive row (from y = 960.14 with its halo) the trial field spans the full core width, less the keep-out. The plan puts the receive stage at the middle of the west edge, select and output in the east strip, and control, the register file and MBIST near the SPI pads in the north.
 
-No placement guides are used, and the first placement meets that plan only in part. The register file and the SPI front end land near the SPI pads, and two of the three trials in the field above the banks. The MBIST controller sits just above the banks whose BIST ports it drives. The rx and tx links settle together beside the register file in the north-west, the receive stage west of the middle of the core, the output stage over the channel, and the third trial fills the east strip that was meant for select and output. The global placer of this OpenROAD cannot hold a unit in a region yet: it counts every fixed macro against each region and stops with GPL-0301, and it keeps every other cell out of the region, which would push out the unnamed gates of the flat netlist. Moving the links to their pads is therefore still open.
+No placement guides are used, and the placement meets that plan only in part. In run T5 (four trials, tree stage) the register file and the SPI front end land near the SPI pads in the north-west, and trial 0 and trial 1 fill the field above the banks in the west and the north. Trial 3 takes the north-east below the keep-out, and trial 2 fills the east strip that was meant for select and output, as the third trial did in the three-trial releases. Select sits in the middle of the core next to the receive stage, the output stage over the channel and up the middle, and the tx FIFO at the south-east corner in front of the lower tx pads. The rx link and its FIFO settle in the north-west, beside the upper half of the rx pads. The tx link is split across the core: its release stamp queue, its indices and its sending flag sit beside the rx link, which writes the stamps, while its output flops sit at the east edge by their pads, about 1,100 um away, next to the tx FIFO. The run record of T5 has the table and a picture. The global placer of this OpenROAD cannot hold a unit in a region yet: it counts every fixed macro against each region and stops with GPL-0301, and it keeps every other cell out of the region, which would push out the unnamed gates of the flat netlist. Moving the links to their pads is therefore still open.
 
 Monitor keep-out
 ----------------
 
-The square from (1,110.64, 1,471.96) to (1,460.64, 1,821.96) has a hard placement blockage, routing obstructions on every routing layer from Metal1 to TopMetal2, and no rows. The obstructions keep the router out, and they also keep the grid generator out, so the TopMetal1 straps stop at its south edge and the TopMetal2 straps at its west edge. The core ring still runs outside the core around that corner.
+The square from (1,190.80, 1,577.80) to (1,540.80, 1,927.80) has a hard placement blockage, routing obstructions on every routing layer from Metal1 to TopMetal2, and no rows. The obstructions keep the router out, and they also keep the grid generator out, so the TopMetal1 straps stop at its south edge and the TopMetal2 straps at its west edge. The core ring still runs outside the core around that corner.
 
 Power grid
 ----------

@@ -140,13 +140,13 @@ Registers are 16 bits wide. Bits not listed read 0 and are ignored on writes. Th
    * - 0x03
      - TRIAL_ENABLE
      - RW
-     - 0x0007
-     - bit k enables trial k (k = 0 to 2)
+     - 0x000F
+     - bits 3:0, bit k enables trial k (k = 0 to 3)
    * - 0x04
      - ERASURES
      - RW
-     - 0x0C60
-     - bits 4k+3:4k, the number of erased positions of trial k (k = 0 to 2); 13 to 15 act as 12
+     - 0xC840
+     - bits 4k+3:4k, the number of erased positions of trial k (k = 0 to 3); 13 to 15 act as 12
    * - 0x05
      - MBIST
      - RW
@@ -183,7 +183,7 @@ Registers are 16 bits wide. Bits not listed read 0 and are ignored on writes. Th
      - 0x0000
      - bits 7:0, codewords discarded by a datapath reset
 
-The chip has three trials, so TRIAL_ENABLE bit 3 and ERASURES bits 15:12 read 0 and ignore writes. Counters count up by one per event and wrap. DECODED and FAILED count at the select decision of each codeword. The MBIST failing-macro bits are recv_bank0 to recv_bank5 in bits 8 to 13 and error_bank0 and error_bank1 in bits 14 and 15. STATUS bit 0 reads 1 during the first core cycles after rst_n, while CONTROL holds a reset bit, and while MBIST runs, and for up to four core cycles after BUSY clears while the reset release passes through the synchronizers.
+The chip has four trials. TRIAL_ENABLE bits 15:4 read 0 and ignore writes, and every bit of ERASURES can be written and read back. By default the trials erase 0, 4, 8 and 12 positions. Counters count up by one per event and wrap. DECODED and FAILED count at the select decision of each codeword. The MBIST failing-macro bits are recv_bank0 to recv_bank5 in bits 8 to 13 and error_bank0 and error_bank1 in bits 14 and 15. STATUS bit 0 reads 1 during the first core cycles after rst_n, while CONTROL holds a reset bit, and while MBIST runs, and for up to four core cycles after BUSY clears while the reset release passes through the synchronizers.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 hands over the Gomelo-RSD chip as built by run R08, the closing ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder and pinned thread counts. The release commit is 1ce9d65, tagged v1.0, whose build inputs are those R08 ran (runs/r08_signoff.rst). It is not signed off. Sign-off ended in SIGNOFF FAIL, so ``signoff run signoff/gomelo.toml --release`` was not run.
+Release 1.0 hands over the Gomelo-RSD chip as built by run R08, the closing ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder and pinned thread counts. The release commit is 1ce9d65, whose build inputs are those R08 ran (runs/r08_signoff.rst). It is not signed off. Sign-off ended in SIGNOFF FAIL, so ``signoff run signoff/gomelo.toml --release`` was not run.
 
 Contents
 --------

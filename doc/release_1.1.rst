@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 hands over the Gomelo-RSD chip as built by run R12, the closing ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of commit 6f05667 with an empty build folder (runs/r12_signoff.rst). The release commit is the one that adds this note, tagged v1.1. The commits between 6f05667 and it change only the documents, the run records, signoff/pending, runs/signoff.csv and .ci/run, so a ``make signoff`` at the tag rebuilds R12's stages from the same inputs.
+Release 1.1 hands over the Gomelo-RSD chip as built by run R12, the closing ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of commit 6f05667 with an empty build folder (runs/r12_signoff.rst). The release commit is 94b9225, the one that adds this note. The commits between 6f05667 and it change only the documents, the run records, signoff/pending, runs/signoff.csv and .ci/run, so a ``make signoff`` at 94b9225 rebuilds R12's stages from the same inputs. The repository keeps no release tags, so the release is named by that commit.
 
 Sign-off gives SIGNOFF PASS on R12, with all 29 checks passed, and ``signoff run signoff/gomelo.toml --release`` on the same results gives SIGNOFF PASS with 30 (the record check compares the figures with runs/signoff.csv, 17 of 17). The design is still not signed off, because one of the project's own checks fails: the one-trial power ratio, listed in signoff/pending after three attempts. The specification lets the release go on from the best routed database in that case, which R12's is.
 

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 hands over the Gomelo-RSD chip as built by run R15, the closing ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` of commit 57d2d80 (runs/r15_signoff.rst). R15 took the stages up to the routed database from run R14, whose inputs are byte-identical, and ran the ECO, the finished GDS, sign-off, the own checks and the views itself. The release commit is the one that adds this note, tagged v1.2. The commits between 57d2d80 and it change only the documents, the run records, signoff/pending and runs/signoff.csv, so a ``make signoff`` at the tag builds R15's stages from the same inputs.
+Release 1.2 hands over the Gomelo-RSD chip as built by run R15, the closing ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` of commit 57d2d80 (runs/r15_signoff.rst). R15 took the stages up to the routed database from run R14, whose inputs are byte-identical, and ran the ECO, the finished GDS, sign-off, the own checks and the views itself. The release commit is 92d8e05, the one that adds this note. The commits between 57d2d80 and it change only the documents, the run records, signoff/pending and runs/signoff.csv, so a ``make signoff`` at 92d8e05 builds R15's stages from the same inputs. The repository keeps no release tags, so the release is named by that commit.
 
 Sign-off gives SIGNOFF PASS on R15 with all 29 checks passed. The design is still not signed off, for two reasons listed in signoff/pending. One own check fails, the one-trial power ratio. And ``signoff run --release`` on R15 fails mutants with 29 checks passed, because at a release only the chip testbench counts, which is fixed for this release and catches 25 of the 30 mutants (85% is asked; the extra testbench catches a 26th). Its record check passes, 17 of 17 figures against runs/signoff.csv. The specification lets the release go on from the best routed database in that case, which R15's is.
 

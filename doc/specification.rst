@@ -1,7 +1,7 @@
 Gomelo-RSD specification
 ========================
 
-Gomelo-RSD is a generalized minimum distance (GMD) Reed-Solomon decoder chip for the CCSDS RS(255,239) outer code of a satellite receiver. It sits between the demodulator FPGA, which runs the inner Viterbi decoder and sends each symbol with a 3-bit reliability, and the frame processor. Three trial decoders work on every codeword at once. Each erases its own number of least reliable positions (0, 6 and 12 by default) and decodes errors and erasures. The trial whose corrections carry the lowest reliability sum wins, and its corrections are applied on the way out.
+Gomelo-RSD is a generalized minimum distance (GMD) Reed-Solomon decoder chip for the CCSDS RS(255,239) outer code of a satellite receiver. It sits between the demodulator FPGA, which runs the inner Viterbi decoder and sends each symbol with a 3-bit reliability, and the frame processor. Four trial decoders work on every codeword at once. Each erases its own number of least reliable positions (0, 4, 8 and 12 by default) and decodes errors and erasures. The trial whose corrections carry the lowest reliability sum wins, and its corrections are applied on the way out.
 
 The chip is built in IHP SG13G2 with a 133 MHz core clock, about 30,000 placed standard cells, eight SRAM macros and a 64-pad ring. This page is the plan: the code, the pipeline and its schedule, the memories, clocks and resets, test, clock gating, power grid and floorplan. What is seen at the pads and in the registers is in the interface specification, and the floorplan details are in the floorplan notes.
 
@@ -78,7 +78,7 @@ All decoding runs in the core clock domain at 133 MHz (7.518 ns). The stages of 
      - read both banks, correct, convert, cross to rx_clk, release
      - paced by tx
 
-K of codeword N + 1 overlaps C of codeword N inside each trial, so every trial holds a second set of locator and evaluator registers, loaded when the first broadcast word of a codeword arrives. All trials run in lock step: the broadcast of position and reliability is read once from the receive bank, registered at the source and again in each trial. Each trial returns the error value of position a exactly 6 cycles after that position's broadcast word, and the error values of all trials are written as one word to the error bank at address a (byte k for trial k, byte 3 masked). Its result (enabled, fail, sum) is valid 8 cycles after the last broadcast word.
+K of codeword N + 1 overlaps C of codeword N inside each trial, so every trial holds a second set of locator and evaluator registers, loaded when the first broadcast word of a codeword arrives. All trials run in lock step: the broadcast of position and reliability is read once from the receive bank, registered at the source and again in each trial. Each trial returns the error value of position a exactly 6 cycles after that position's broadcast word, and the error values of all trials are written as one word to the error bank at address a (byte k for trial k). Its result (enabled, fail, sum) is valid 8 cycles after the last broadcast word.
 
 TRIAL_ENABLE and ERASURES are sampled for each codeword when its K stage starts and travel with it through K, C and select. A trial therefore joins or leaves only at the start of a K stage, and a change of these registers in mid-traffic never mixes the state of two codewords.
 
@@ -268,9 +268,9 @@ Units and size
    * - Unit
      - Module
      - Cells (plan)
-   * - trial decoder x 3
+   * - trial decoder x 4
      - trial_decoder, key_equation, chien_forney
-     - 5,000 each (6,000 measured)
+     - 5,000 each (about 8,800 placed)
    * - receive stage
      - receive_stage
      - 1,800
@@ -293,12 +293,12 @@ Units and size
      - clock_gate, sync_2ff, reset_sync, reset_control, gomelo_chip
      - 600
 
-The number of trials (TRIALS in the package) is the sizing parameter, 3 or 4, planned at 4 for about 27,000 cells at synthesis and about 30,000 placed. A trial measured about 6,000 cells at synthesis rather than 5,000, and the first placement at four trials held 41,906 cells before the clock tree. Three trials come nearest 30,000 placed cells, so the chip has three, erasing 0, 6 and 12 positions by default. The runs record the counts.
+The number of trials (TRIALS in the package) is the sizing parameter, 3 or 4, planned at 4. The plan's estimate of about 27,000 cells at synthesis and 30,000 placed assumed 5,000 cells a trial. A trial measures about 8,800 cells at the tree stage (in the T4 record, trial 3 has 5,757 in its key-equation stage and 3,062 in its Chien-Forney stage), so four trials give about 45,000 cells at synthesis and about 48,000 placed with the clock tree, hold and repair buffers, well under the ceiling of 60,000. Releases 1.0 to 1.2 had three trials, erasing 0, 6 and 12 positions, because three came nearest 30,000 placed cells. With K trials the one-trial power ratio is (S + T) / (S + the sum of the K trials), where S is the power that does not scale with the trials and T is the enabled trial's, and at three trials the limit of 0.50 needs S at about one trial's power, which the symbol-rate work alone exceeds. Release 2.0 therefore has four trials, erasing 0, 4, 8 and 12 positions. The runs record the counts.
 
 Floorplan, power grid and layers
 --------------------------------
 
-The data flows west to east. The receive stage sits at the middle of the west edge next to the rx pads, and select and output in a strip along the east edge next to the tx pads. The two error banks lie along the south core edge with their pins facing north. A channel at least 180 um high above them holds the read capture registers and the hold cells of the macro inputs, and the first row of three receive banks sits above it with pins facing down into the same channel. The second row of three sits back to back above the first, pins facing north toward the broadcast source and the write pipeline. The three trials fill the field north of the banks side by side. Control, the register file and MBIST sit north-centre near the SPI pads. A 350 x 350 um square at the north-east core corner has no cells, no signal wires and no grid straps, for a temperature and total-dose monitor added at assembly.
+The data flows west to east. The receive stage sits at the middle of the west edge next to the rx pads, and select and output in a strip along the east edge next to the tx pads. The two error banks lie along the south core edge with their pins facing north. A channel at least 180 um high above them holds the read capture registers and the hold cells of the macro inputs, and the first row of three receive banks sits above it with pins facing down into the same channel. The second row of three sits back to back above the first, pins facing north toward the broadcast source and the write pipeline. The four trials fill the field north of the banks. They are not held to regions, because the placer cannot hold one, so where each trial lands is read from the placement and recorded in the run records. Control, the register file and MBIST sit north-centre near the SPI pads. A 350 x 350 um square at the north-east core corner has no cells, no signal wires and no grid straps, for a temperature and total-dose monitor added at assembly.
 
 The core is 4:3, taller than wide, at 52% utilization counted with the macros on the scan-mapped netlist. With about 470,000 um2 of cells and 267,740 um2 of macros that is about 1.42 mm2, or 1,030 x 1,375 um. The pad rows (14 pads north and south, 18 east and west, 80 um wide and 320 um deep with bond pad and seal offset) need about 40 um more per row for the I/O fillers that supply pads need between neighbours, so the die is about 1,800 x 2,120 um. The exact outline, pad order, macro placement and grid are derived in the floorplan notes from the first synthesis and frozen with the RTL.
 

@@ -205,7 +205,7 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 57.1% as placed
      - SIGNOFF PASS, 29 checks; the own power-ratio check fails as listed (R12 record)
    * - R13
-     - 94b9225 (tag v1.1)
+     - 94b9225 (release 1.1)
      - make signoff from a clean checkout, GDS, sign-off, own checks, views
      - 41,124
      - +0.235 (sign-off)
@@ -214,7 +214,7 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 0
      - 0 router markers, DRC and LVS clean
      - 57.1% as placed
-     - a rebuild at the release tag gives R12's databases bit for bit (R13 record)
+     - a rebuild at the release commit gives R12's databases bit for bit (R13 record)
    * - R14
      - 39e693c, ECO tries to f3248f7
      - make signoff from a clean checkout, stopped at the ECO stage

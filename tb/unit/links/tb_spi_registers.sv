@@ -262,8 +262,8 @@ module tb_spi_registers;
     expect_read(7'h00, 16'h5253, "ID");
     expect_read(7'h01, 16'h0000, "CONTROL");
     expect_read(7'h02, 16'h00ff, "CODE_LENGTH");
-    expect_read(7'h03, 16'h0007, "TRIAL_ENABLE");
-    expect_read(7'h04, 16'h0c60, "ERASURES");
+    expect_read(7'h03, 16'h000f, "TRIAL_ENABLE");
+    expect_read(7'h04, 16'hc840, "ERASURES");
     expect_read(7'h05, 16'h0000, "MBIST");
     expect_read(7'h06, 16'h0000, "STATUS after the first core cycles");
     for (int address = 'h08; address <= 'h0c; address++) begin
@@ -272,13 +272,13 @@ module tb_spi_registers;
 
     // Write and read back, with the first and last data bits set to see the turnaround
     spi_write(7'h04, 16'h8801);
-    expect_read(7'h04, 16'h0801, "ERASURES, trial 3 field unused");
+    expect_read(7'h04, 16'h8801, "ERASURES, trial 3 field");
     spi_write(7'h04, 16'h7ffe);
-    expect_read(7'h04, 16'h0ffe, "ERASURES");
-    check(erasures == 16'h0ffe, "erasures output");
+    expect_read(7'h04, 16'h7ffe, "ERASURES");
+    check(erasures == 16'h7ffe, "erasures output");
     spi_write(7'h03, 16'hfffa);
-    expect_read(7'h03, 16'h0002, "TRIAL_ENABLE upper bits");
-    check(trial_enable == 4'h2, "trial_enable output");
+    expect_read(7'h03, 16'h000a, "TRIAL_ENABLE upper bits");
+    check(trial_enable == 4'ha, "trial_enable output");
 
     // CODE_LENGTH below 33 is ignored and does not toggle
     toggle_before = code_length_toggle;
@@ -304,20 +304,20 @@ module tb_spi_registers;
     expect_read(7'h00, 16'h5253, "ID after a write");
     expect_read(7'h01, 16'h0000, "CONTROL after unused writes");
     expect_read(7'h02, 16'h0021, "CODE_LENGTH after unused writes");
-    expect_read(7'h04, 16'h0ffe, "ERASURES after unused writes");
+    expect_read(7'h04, 16'h7ffe, "ERASURES after unused writes");
 
     // Aborted frames: 20 and 23 edges write nothing, extra edges after the 24th are ignored
     spi_write(7'h04, 16'h1111, 20);
     spi_write(7'h04, 16'h2222, 23);
-    expect_read(7'h04, 16'h0ffe, "ERASURES after aborted writes");
+    expect_read(7'h04, 16'h7ffe, "ERASURES after aborted writes");
     spi_write(7'h04, 16'h3333, 31);
-    expect_read(7'h04, 16'h0333, "ERASURES after a write with extra edges");
+    expect_read(7'h04, 16'h3333, "ERASURES after a write with extra edges");
     spi_read(7'h04, data, 12);
     spi_read(7'h04, data, 17);
     check(data[15] == 1'b0, "bit 15 of a read cut after 17 edges");
     spi_read(7'h04, data, 40);
-    check(data == 16'h0333, "read with extra edges");
-    expect_read(7'h04, 16'h0333, "read after aborted reads");
+    check(data == 16'h3333, "read with extra edges");
+    expect_read(7'h04, 16'h3333, "read after aborted reads");
 
     // A read that the core cannot answer in time returns 0, and the next one is right
     core_clock_running = 1'b0;
@@ -381,7 +381,7 @@ module tb_spi_registers;
         rst_n = 1'b1;
       end
     join
-    expect_read(7'h04, 16'h0c60, "ERASURES after a reset in mid-frame");
+    expect_read(7'h04, 16'hc840, "ERASURES after a reset in mid-frame");
 
     $display("after the last data edge: LINK_RESET holds the rx datapath in %0.1f ns and releases it in %0.1f ns, CORE_RESET is set in %0.1f ns, code_length_toggle moves in %0.1f ns", link_hold_time, link_release_time, control_time, length_time);
     if (errors == 0) begin
