@@ -7,10 +7,10 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 srams=$kit/sg13g2_sram/verilog
 pads=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v
 threads=4
-runs=(workload one_trial one_trial_erasures idle)
 
 usage() {
-  echo "usage: $0 [--sdc FILE] [--work FOLDER] [--idle-limit PCT] [--one-trial-limit PCT] [--activity RUN=VCD]... DATABASE.odb [SPEF]"
+  echo "usage: $0 [--sdc FILE] [--work FOLDER] [--idle-limit PCT] [--one-trial-limit PCT] [--runs \"RUN...\"]"
+  echo "       [--activity RUN=VCD]... DATABASE.odb [SPEF]"
   exit 1
 }
 
@@ -18,6 +18,13 @@ fail() {
   echo "FAIL: $1"
   echo "power ratios: FAIL"
   exit 1
+}
+
+# Waits while as many jobs run as there are threads
+wait_for_thread() {
+  while [ "$(jobs -rp | wc -l)" -ge $threads ]; do
+    sleep 1
+  done
 }
 
 # Moves a freshly written file over the old one only when it differs, so that the build is not redone
@@ -34,17 +41,19 @@ sdc=$root/constraints/func.sdc
 work=""
 idle_limit=15
 one_trial_limit=50
+one_trial_runs=(one_trial one_trial_erasures)
 declare -A given_activity
 positional=()
 while [ $# -gt 0 ]; do
   case $1 in
-    --sdc | --work | --idle-limit | --one-trial-limit | --activity)
+    --sdc | --work | --idle-limit | --one-trial-limit | --runs | --activity)
       [ $# -ge 2 ] || usage
       case $1 in
         --sdc) sdc=$2 ;;
         --work) work=$2 ;;
         --idle-limit) idle_limit=$2 ;;
         --one-trial-limit) one_trial_limit=$2 ;;
+        --runs) read -r -a one_trial_runs <<< "$2" ;;
         --activity) given_activity[${2%%=*}]=${2#*=} ;;
       esac
       shift 2
@@ -56,6 +65,19 @@ done
 if [ ${#positional[@]} -lt 1 ] || [ ${#positional[@]} -gt 2 ]; then
   usage
 fi
+
+# Full load and idle are always run, and every other run is held to the one-trial limit
+[ ${#one_trial_runs[@]} -gt 0 ] || fail "--runs names no run"
+declare -A seen
+for run in "${one_trial_runs[@]}"; do
+  case $run in
+    workload | idle) fail "--runs lists $run, which is always run" ;;
+    *[!a-z0-9_]*) fail "bad run name $run in --runs" ;;
+  esac
+  [ -z "${seen[$run]:-}" ] || fail "--runs lists $run twice"
+  seen[$run]=1
+done
+runs=(workload "${one_trial_runs[@]}" idle)
 for run in "${!given_activity[@]}"; do
   case " ${runs[*]} " in
     *" $run "*) ;;
@@ -154,11 +176,12 @@ if [ $stale -eq 1 ]; then
   echo "gate-level build: $((SECONDS - start)) s"
 fi
 
-# Simulate the runs, all at once
+# Simulate the runs, as many at once as there are threads
 start=$SECONDS
 declare -A simulation
 for run in "${runs[@]}"; do
   [ -n "${given_activity[$run]:-}" ] && continue
+  wait_for_thread
   (cd "$root" && timeout 900 "$binary" +test=$run +activity="$work/$run.full.vcd") > "$work/$run.sim.log" 2>&1 &
   simulation[$run]=$!
 done
@@ -206,11 +229,12 @@ for run in "${runs[@]}"; do
   window_ns[$run]=$(awk -v first="$first" -v last="$last" 'BEGIN { printf "%.1f", (last - first) / 1000.0 }')
 done
 
-# Power of each run, one session each
+# Power of each run, one single-threaded session each
 start=$SECONDS
 declare -A session
 for run in "${runs[@]}"; do
   rm -f "$work/$run.power.txt"
+  wait_for_thread
   POWER_STEP=power POWER_DB=$database POWER_SDC=$sdc POWER_SPEF=$spef POWER_VCD=${given_activity[$run]} \
     POWER_RESULT=$work/$run.power.txt \
     openroad -exit -no_init -no_splash -threads 1 "$root/scripts/power_ratios.tcl" > "$work/$run.power.log" 2>&1 &
@@ -235,7 +259,11 @@ for run in "${runs[@]}"; do
   echo "activity of $run: ${given_activity[$run]}, ${window_ns[$run]} ns"
 done
 echo
-awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" \
+power_files=()
+for run in "${runs[@]}"; do
+  power_files+=("$work/$run.power.txt")
+done
+awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" -v order="${runs[*]}" \
     -v idle_window="${window_ns[idle]}" '
   FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.power\.txt$/, "", run) }
   $1 == "sram" {
@@ -261,15 +289,14 @@ awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" \
   { value[run, $1] = $2 }
   END {
     failed = 0
-    limit["one_trial"] = one_trial_limit / 100.0
-    limit["one_trial_erasures"] = one_trial_limit / 100.0
+    runs = split(order, name, " ")
+    for (i = 1; i <= runs; i++) limit[name[i]] = one_trial_limit / 100.0
     limit["idle"] = idle_limit / 100.0
     full = 0
-    printf "%-18s %10s %10s %10s %10s %10s %10s %10s %7s %6s %6s\n", "run", "cells mW", "seq mW", "comb mW", \
+    printf "%-22s %10s %10s %10s %10s %10s %10s %10s %7s %6s %6s\n", "run", "cells mW", "seq mW", "comb mW", \
       "clock mW", "macros mW", "pads mW", "annotated", "ratio", "limit", "result"
-    runs = split("workload one_trial one_trial_erasures idle", order, " ")
     for (i = 1; i <= runs; i++) {
-      run = order[i]
+      run = name[i]
       cells = value[run, "sequential_mw"] + value[run, "combinational_mw"] + value[run, "clock_mw"]
       if (run == "workload") full = cells
       shown_limit = run == "workload" ? "-" : sprintf("%.2f", limit[run])
@@ -279,7 +306,7 @@ awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" \
       if (annotated < 95.0 || full <= 0) result = "FAIL"
       if (run != "workload" && ratio > limit[run]) result = "FAIL"
       if (result == "FAIL") failed = 1
-      printf "%-18s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %9.1f%% %7.3f %6s %6s\n", run, cells, \
+      printf "%-22s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %9.1f%% %7.3f %6s %6s\n", run, cells, \
         value[run, "sequential_mw"], value[run, "combinational_mw"], value[run, "clock_mw"], \
         value[run, "macro_mw"], value[run, "pad_mw"], annotated, ratio, shown_limit, result
     }
@@ -296,4 +323,4 @@ awk -v idle_limit="$idle_limit" -v one_trial_limit="$one_trial_limit" \
       sram_high, result
     printf "power ratios: %s\n", failed ? "FAIL" : "PASS"
     exit failed
-  }' "$work/workload.power.txt" "$work/one_trial.power.txt" "$work/one_trial_erasures.power.txt" "$work/idle.power.txt"
+  }' "${power_files[@]}"

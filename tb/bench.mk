@@ -1,7 +1,11 @@
 # Chip testbench on the RTL with Verilator
 
 BENCH_DIR := build/bench
-BENCH_RUNS := workload throughput idle one_trial one_trial_erasures shortened uncorrectable resets rx_stop length_stop registers mbist
+
+# The first twelve are sign-off's runs. The trial runs give the one-trial activity of scripts/power_ratios.sh --runs.
+BENCH_RUNS := workload throughput idle one_trial one_trial_erasures shortened uncorrectable resets rx_stop length_stop registers mbist \
+  trial0_alone trial1_alone trial2_alone trial3_alone \
+  trial0_alone_workload trial1_alone_workload trial2_alone_workload trial3_alone_workload
 EXTRA_BENCH_RUNS := reliability_sums
 BENCH_PERIOD_NS ?= 7.518
 BENCH_THREADS ?= 4

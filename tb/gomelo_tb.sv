@@ -17,8 +17,12 @@ module gomelo_tb;
   localparam logic [6:0] OVERRUN = 7'h0B;
   localparam logic [6:0] DISCARDED = 7'h0C;
 
-  localparam logic [15:0] TRIAL_ENABLE_RESET = 16'h0007;
-  localparam logic [15:0] ERASURES_RESET = 16'h0C60;
+  // Four trials: reset values and read-write bits of TRIAL_ENABLE and ERASURES
+  localparam int TRIALS = 4;
+  localparam logic [15:0] TRIAL_ENABLE_RESET = 16'h000F;
+  localparam logic [15:0] TRIAL_ENABLE_MASK = 16'h000F;
+  localparam logic [15:0] ERASURES_RESET = 16'hC840;
+  localparam logic [15:0] ERASURES_MASK = 16'hFFFF;
 
   localparam int VECTOR_WORDS = 65536;
   localparam int MAX_RECORDS = 256;
@@ -872,12 +876,15 @@ module gomelo_tb;
     end
   endtask
 
-  task automatic run_file(input string name, input bit noisy, input bit all_counters);
+  // A one-trial file names its trial in alone, and must enable it alone with ERASURES at reset
+  task automatic run_file(input string name, input bit noisy, input bit all_counters, input int alone = -1);
     int first;
     int count;
 
     load_cases(name, first, count);
     if (count == 0) return;
+    if (alone >= 0 && (record_trials[first] != 4'(1 << alone) || record_erasures[first] != ERASURES_RESET))
+      fail($sformatf("bench: %s must enable trial %0d alone with ERASURES at 0x%04x", name, alone, ERASURES_RESET));
     power_up();
     configure(first);
     check_flags = 1'b1;
@@ -1242,11 +1249,14 @@ module gomelo_tb;
       '{1'b0, ABANDONED, 16'h0000, 16'h0000},
       '{1'b0, OVERRUN, 16'h0000, 16'h0000},
       '{1'b0, DISCARDED, 16'h0000, 16'h0000},
-      '{1'b1, TRIAL_ENABLE, 16'hFFFF, 16'h0007},
+      '{1'b1, TRIAL_ENABLE, 16'hFFFF, TRIAL_ENABLE_MASK},
       '{1'b1, TRIAL_ENABLE, 16'h0000, 16'h0000},
-      '{1'b1, TRIAL_ENABLE, 16'h000D, 16'h0005},
-      '{1'b1, ERASURES, 16'hFFFF, 16'h0FFF},
-      '{1'b1, ERASURES, 16'h1234, 16'h0234},
+      '{1'b1, TRIAL_ENABLE, 16'hFFF0, 16'hFFF0 & TRIAL_ENABLE_MASK},
+      '{1'b1, TRIAL_ENABLE, 16'h005A, 16'h005A & TRIAL_ENABLE_MASK},
+      '{1'b1, TRIAL_ENABLE, 16'h000D, 16'h000D & TRIAL_ENABLE_MASK},
+      '{1'b1, ERASURES, 16'hFFFF, ERASURES_MASK},
+      '{1'b1, ERASURES, 16'hEDCB, 16'hEDCB & ERASURES_MASK},
+      '{1'b1, ERASURES, 16'h1234, 16'h1234 & ERASURES_MASK},
       '{1'b1, CODE_LENGTH, 16'h0021, 16'h0021},
       '{1'b1, CODE_LENGTH, 16'h0020, 16'h0021},
       '{1'b1, CODE_LENGTH, 16'hAB64, 16'h0064},
@@ -1273,8 +1283,8 @@ module gomelo_tb;
       '{1'b1, 7'h2A, 16'hFFFF, 16'h0000},
       '{1'b1, 7'h41, 16'hFFFF, 16'h0000},
       '{1'b1, 7'h7F, 16'hFFFF, 16'h0000},
-      '{1'b0, TRIAL_ENABLE, 16'h0000, 16'h0005},
-      '{1'b0, ERASURES, 16'h0000, 16'h0234},
+      '{1'b0, TRIAL_ENABLE, 16'h0000, 16'h000D & TRIAL_ENABLE_MASK},
+      '{1'b0, ERASURES, 16'h0000, 16'h1234 & ERASURES_MASK},
       '{1'b0, CODE_LENGTH, 16'h0000, 16'h0064},
       '{1'b0, CONTROL, 16'h0000, 16'h0000}
     };
@@ -1373,17 +1383,18 @@ module gomelo_tb;
       stop_traffic();
     end
     load_cases("trial_mask.hex", first, count);
+    if (count > 0 && record_trials[first] != 4'hA) fail("bench: trial_mask.hex must enable trials 1 and 3");
     if (count > 0) begin
       configure(first);
       play(first, count, 1'b0);
       stop_traffic();
     end
 
-    // Trials 1 and 2, each alone without erasures, must decode one_trial.hex exactly as trial 0 does
+    // Every other trial, alone without erasures, must decode one_trial.hex exactly as trial 0 does
     load_cases("one_trial.hex", first, count);
-    if (count < 6) fail("bench: one_trial.hex needs 6 records for the single-trial rotation");
+    if (count < 3 * (TRIALS - 1)) fail($sformatf("bench: one_trial.hex needs %0d records for the single-trial rotation", 3 * (TRIALS - 1)));
     else begin
-      for (int k = 1; k < 3; k++) begin
+      for (int k = 1; k < TRIALS; k++) begin
         write_register(ERASURES, 16'h0000);
         write_register(TRIAL_ENABLE, 16'(1 << k));
         not_before = spi_data_edge + LENGTH_SETTLE;
@@ -1407,8 +1418,11 @@ module gomelo_tb;
       "workload": run_file("workload.hex", 1'b0, 1'b0);
       "throughput": run_file("throughput.hex", 1'b0, 1'b0);
       "idle": run_idle();
-      "one_trial": run_file("one_trial.hex", 1'b0, 1'b1);
-      "one_trial_erasures": run_file("one_trial_erasures.hex", 1'b0, 1'b1);
+      "one_trial": run_file("one_trial.hex", 1'b0, 1'b1, 0);
+      "one_trial_erasures": run_file("one_trial_erasures.hex", 1'b0, 1'b1, TRIALS - 1);
+      "trial0_alone", "trial1_alone", "trial2_alone", "trial3_alone",
+      "trial0_alone_workload", "trial1_alone_workload", "trial2_alone_workload", "trial3_alone_workload":
+        run_file({test_name, ".hex"}, 1'b0, 1'b1, test_name.substr(5, 5).atoi());
       "shortened": run_shortened();
       "uncorrectable": begin
         stretch = 1'b1;

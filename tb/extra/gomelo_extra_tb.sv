@@ -13,8 +13,8 @@ module gomelo_extra_tb;
   localparam logic [6:0] OVERRUN = 7'h0B;
 
   localparam logic [15:0] CHIP_ID = 16'h5253;
-  localparam logic [15:0] TRIAL_ENABLE_RESET = 16'h0007;
-  localparam logic [15:0] ERASURES_RESET = 16'h0C60;
+  localparam logic [15:0] TRIAL_ENABLE_RESET = 16'h000F;
+  localparam logic [15:0] ERASURES_RESET = 16'hC840;
 
   localparam int VECTOR_WORDS = 16384;
   localparam int MAX_RECORDS = 32;
