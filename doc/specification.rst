@@ -255,9 +255,9 @@ Payload customers buy the part for power that follows traffic. The core clock tr
 
 Below the root gates, a register that loads only on an event is clocked only on that event. In the rx link the framing registers load on symbols, the codeword length and latency on rx_sof, the release stamp and the previous end on last symbols, and the link counters on their events. The OVERRUN and DISCARDED synchronizers in the register file are clocked only for the first two cycles of an SPI request, and the answer waits for them (two core cycles later than a free-running synchronizer would allow). The macro wrappers take their write data only on writes (the error banks only where a byte changes), and capture a read byte by byte: the output stage's reads capture the winner's error byte and the receive symbol, the broadcast reads the reliability, and MBIST every byte. The output stage clocks its codeword registers on decisions and loads, and its request and stage attributes only when they change, and pipeline control clocks its delay line only when a bit of it changes. At least 85% of flops sit behind a gate.
 
-The full-load run plays workload.hex, 24 words that take four error classes in turn. On R12's netlist the heaviest single class measured (8 errors above the 12 least reliable positions, every trial's locator at full length) drew 1.77% more standard-cell power than the workload, and no class drew more than 2% more (run record "R12 full load by error-pattern class"). The macros drew up to 12% more in classes without failed words, so cells and macros together reached 3.3% more. The workload stays the full-load run.
+The full-load run plays workload.hex, 24 words that take four error classes in turn, one aimed at each trial with its default erasure count. On R12's netlist the heaviest single class measured (8 errors above the 12 least reliable positions, every trial's locator at full length) drew 1.77% more standard-cell power than the workload, and no class drew more than 2% more (run record "R12 full load by error-pattern class"). The macros drew up to 12% more in classes without failed words, so cells and macros together reached 3.3% more. The workload stays the full-load run.
 
-The targets are measured on the routed netlist with the bench's idle, one-trial and full-load runs: idle standard-cell power within 15% of full load, one-trial mode (one TRIAL_ENABLE bit set) at full rate within 50%, and no SRAM enabled while idle.
+The targets are measured on the routed netlist with the bench's idle, one-trial and full-load runs: idle standard-cell power within 15% of full load, one-trial mode (one TRIAL_ENABLE bit set) at full rate within 50%, and no SRAM enabled while idle. The one-trial runs of the power measurement are trial3_alone_workload and trial2_alone_workload: trial 3 or trial 2 alone, with the default erasure counts, on the full-load words. They were chosen by measuring each trial alone at the four-trial tree stage (run record T5), once on the full-load words and once on words built for that trial, decodable by it with its erasures in use. Two orderings held in every pair. A trial alone draws more on the full-load words than on its own words, and a trial with more erasures draws more than one with fewer, in its Chien-Forney stage, whose locator holds e + v terms. The part that does not scale with the trials moved by only 0.15 mW across the runs. So trial 3 alone on the full-load words bounds all eight cases (0.520 of full load at T5), and trial 2 on the same words comes next (0.518). The second run is kept because the two are within 0.5% of full load of each other. The bench's one_trial and one_trial_erasures runs (trial 0 on one_trial.hex and trial 3 on one_trial_erasures.hex) remain functional runs.
 
 Units and size
 --------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13, R14, R15, R16). P1 to P4 are power attempts judged at the tree stage, and T4 a sizing run at four trials. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13, R14, R15, R16). P1 to P4 are power attempts judged at the tree stage, T4 a sizing run at four trials, and T5 the first build of the four-trial RTL on main. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,17 @@ Each flow run that decided something has a record here, and each full sign-off r
      - not run
      - 1,170.72 x 1,561.14 um core / 56% after the tree
      - four trials would give 0.482 and 0.516; main keeps three (T4 record)
+   * - T5
+     - 73007d9 (four trials on main)
+     - clock tree; global routing stopped (GRT-0116 after repair)
+     - 47,553 (after the tree)
+     - +0.325 (func, slow, one corner, scripts/tree_stage_paths.tcl)
+     - 0.00
+     - not repaired
+     - 0 at the first route; congestion after repair
+     - not run
+     - 1,170.72 x 1,561.14 um core / 56% after the tree
+     - trial 3 alone on the full-load words bounds every single-trial case (0.520), trial 2 next (0.518); they become the power script's one-trial runs; S target 9.25 mW (T5 record)
    * - R08
      - e3bdd5e, ECO from ff95204
      - make signoff from a clean checkout, GDS, sign-off, own checks, views

@@ -41,7 +41,9 @@ sdc=$root/constraints/func.sdc
 work=""
 idle_limit=15
 one_trial_limit=50
-one_trial_runs=(one_trial one_trial_erasures)
+# Trial 3 alone on the full-load words bounded every single-trial case at the tree stage of
+# run T5, and trial 2 on the same words came within 0.5% of full load of it
+one_trial_runs=(trial3_alone_workload trial2_alone_workload)
 declare -A given_activity
 positional=()
 while [ $# -gt 0 ]; do
