@@ -212,3 +212,212 @@ The fixes in the Result column came after this review. They were judged by the t
      - Remove the defaults and connect scan_en in the unit benches, as every other gated module requires.
      - lint of an instance without scan_en
      - fixed (58b33d8): no default, and the five link unit benches connect scan_en to 0. All seven link unit benches pass. async_fifo keeps its older default, which this review did not cover
+
+Review of the four-trial testbench
+----------------------------------
+
+The move from three to four trials gives the chip testbench (tb/gomelo_tb.sv), the power bench (tb/power/power_tb.sv) and scripts/power_ratios.sh their own four-trial constants. We reviewed that change against 73007d9, whose testbench equals that of release 1.2 (92d8e05), and took the rules it had to meet from the register table (Interface, Registers: TRIAL_ENABLE reset 0x000F over bits 3:0, ERASURES reset 0xC840 over bits 15:0). We read the release 1.2 bench through, every fail call, every expect_register and register step, each run's loops and guards and each guard on the case files, and found each check's new form. We also read the power bench, the source list and failure rules of the power script, the headers of the regenerated case files, and the timing figures that the bench types in (L_rx, the 226-cycle spacing and the 160 cycles of the key equation), which the specification still gives unchanged.
+
+Nothing is imported from rtl/. The bench has no import, no include, no reference to gomelo_pkg and no hierarchical path into the DUT, and the power bench reaches the DUT only through $dumpvars on the whole instance. The new localparams (TRIALS 4, TRIAL_ENABLE_RESET and TRIAL_ENABLE_MASK 0x000F, ERASURES_RESET 0xC840, ERASURES_MASK 0xFFFF) equal the register table. The power bench is unchanged, and the gate-level source list of the power script holds the cell, clock gate, SRAM and pad models, the netlist and the two benches, with no RTL file. A Verilator lint of the two benches against an empty stand-in gomelo_chip, with no RTL file at all, passes, and without the stand-in the only error is the missing gomelo_chip.
+
+We built the bench under review with Verilator 5.046 (-j 4, the flags of tb/bench.mk) on the RTL of 897917e and the case files of 7cfb404. All twenty runs of its run list pass: the twelve sign-off runs and the eight trial runs trial0_alone to trial3_alone and trial0_alone_workload to trial3_alone_workload. The worst latency is 533 core cycles in the decoding runs, 471 in throughput (codeword_cycles 300) and 352 in length_stop. Each new check was seen to fail on a bad input. Headers changed in copies of the case files give "trial_mask.hex must enable trials 1 and 3" (mask 0x5), "one_trial_erasures.hex must enable trial 3 alone" (trial 2), "one_trial.hex must enable trial 0 alone" (ERASURES 0x0C60) and "one_trial.hex needs 9 records" (8 records). Copies of the RTL with one change each fail the registers run as follows.
+
+* ERASURES written through the three-trial mask 0x0FFF fails register steps 16, 17, 18 and 46, two trial_mask.hex words and the DECODED and FAILED counts. The idle, workload, one_trial_erasures and trial3_alone runs pass on it, because the reset value is still right.
+* TRIAL_ENABLE written through 0x7 fails steps 11, 14, 15 and 45.
+* ERASURES bit 13 set on every write fails the first write after rst_n, steps 18 and 46 and the frames of 40 edges.
+* TRIAL_ENABLE bits 7:4 ORed into bits 3:0 fails steps 13 and 14. By our reading the release 1.2 writes (0xFFFF, 0x0000 and 0x000D) read back correctly on this copy, so the carried-over steps alone would pass it. That bench was not run on it.
+* Trial 3 given 8 erasures instead of its field fails one_trial_erasures, trial3_alone, workload and registers.
+
+The argument checks of the power script were run in a scratch copy, and an empty --runs list, a list naming workload or idle, a name given twice, a name with other characters than a to z, 0 to 9 and underscore, and an --activity run outside the list each fail before any tool starts. A bash test of the new job limit showed that every job's exit status (0, 3, 5, 124) is still returned after the job has been reaped, with at most the limit running. The power script itself was not run on a database, so no gate-level simulation or power figure comes from this review. The unit benches, tb/extra and sign-off were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 10
+
+   * - Run or scenario
+     - Release 1.2 condition
+     - New condition
+     - Verdict
+   * - every run, case files
+     - record count present and within 256 records, header nibble 0xC, n at least 33, record within the vector memory
+     - unchanged
+     - same
+   * - every run, the bench's own schedule
+     - every "bench:" guard of the rx model, the reset model, the SPI master and play (CODE_LENGTH window, input rule against the drop flag, rx_sof in a reset window, n held, driver in step, release while leaving, reset near a last symbol, output end, release or decision, two frames, write in the past, gap too short)
+     - unchanged
+     - same
+   * - every decoding run, tx
+     - each symbol's tx_data and tx_fail as the file says, tx_valid high for n symbols, tx_sof on symbol 0 alone, tx_clk following rx_clk, tx idle and 0 between codewords
+     - unchanged
+     - same
+   * - every decoding run, latency
+     - tx_sof exactly L_rx(n) = n - floor(n/8) + 176 rx edges after the last symbol, no codeword due while another leaves
+     - unchanged
+     - same
+   * - every run, SPI
+     - spi_miso 0 between frames and outside the data bits
+     - unchanged
+     - same
+   * - every run, counters
+     - DECODED and FAILED as the model counts, and in the runs that ask for all, ABANDONED, OVERRUN and DISCARDED (bits 7:0)
+     - unchanged
+     - same
+   * - every run, main
+     - an unknown test name fails, watchdog at 600 us
+     - unchanged, with the eight trial runs added to the known names
+     - same
+   * - throughput
+     - codewords leave at most 300 core cycles apart at an rx period of 8.84 ns
+     - unchanged
+     - same
+   * - idle
+     - ERASURES reads its reset 0x0C60, then 30 us with tx idle, every counter 0 and STATUS 0
+     - ERASURES reads 0xC840, the rest unchanged
+     - same
+   * - one_trial
+     - one_trial.hex decoded as the file says, all counters
+     - unchanged
+     - same
+   * - one_trial_erasures
+     - one_trial_erasures.hex decoded as the file says with its header applied (trial 2 alone, ERASURES 0x0C60, so 12 erasures)
+     - the regenerated file with trial 3 alone at ERASURES 0xC840 (12 erasures)
+     - same
+   * - one_trial, one_trial_erasures headers
+     - no check
+     - the header must enable trial 0 (trial 3) alone with ERASURES 0xC840
+     - new
+   * - shortened
+     - codewords cut by rx_sof dropped and counted, the last record's n equal to CODE_LENGTH
+     - unchanged
+     - same
+   * - uncorrectable
+     - tx_fail on every symbol and the symbols as received where no trial decodes, with pauses inside codewords
+     - unchanged
+     - same
+   * - resets, guards on traffic.hex
+     - 12 records, header TRIAL_ENABLE 0x0007 and ERASURES 0x0C60 (the resets), n = 255
+     - 12 records, header 0x000F and 0xC840, n = 255
+     - same
+   * - resets, datapath and pad resets
+     - STATUS 0x0001 and CONTROL read back while a reset bit is set, DISCARDED, tx cut within the deadline, aborted CODE_LENGTH write leaves 0x00FF, ID 0x5253 in the frame as rst_n rises, rx_sof at the second edge ignored and at the third decoded
+     - unchanged
+     - same
+   * - resets, sweep over the decision
+     - TRIAL_ENABLE 0, DECODED never counts, FAILED does not count at the early offset, counts at the late one, either at the decision, then TRIAL_ENABLE back to reset (0x0007)
+     - unchanged, back to 0x000F
+     - same
+   * - rx_stop
+     - 6 records, record 1 leaving and decodable when rx_clk stops, tx_fail from the stop point and not before, ABANDONED
+     - unchanged
+     - same
+   * - length_stop
+     - records of 100 and 33 symbols, CODE_LENGTH reads 33 after two writes with rx_clk stopped, the codeword at 33 decodes
+     - unchanged
+     - same
+   * - mbist
+     - 5 records, MBIST 0x0001 and STATUS 0x0001 after the start, bits 15:2 clear while busy, 0x0002 at the end, STATUS 0 afterwards
+     - unchanged
+     - same
+   * - registers, first write after rst_n
+     - ERASURES 0x0A5A read back
+     - unchanged
+     - same
+   * - registers, reset values
+     - ID 0x5253, CONTROL 0, CODE_LENGTH 0x00FF, TRIAL_ENABLE 0x0007, MBIST 0, STATUS 0, counters 0
+     - TRIAL_ENABLE 0x000F, the rest unchanged
+     - same
+   * - registers, TRIAL_ENABLE 0xFFFF
+     - reads 0x0007 (bits 15:3 ignored)
+     - reads 0x000F (bits 15:4 ignored)
+     - same
+   * - registers, TRIAL_ENABLE 0x0000
+     - reads 0x0000
+     - unchanged
+     - same
+   * - registers, TRIAL_ENABLE 0x000D
+     - reads 0x0005 (bit 3 ignored, bit 1 clear)
+     - reads 0x000D (bits 3, 2 and 0 stored, bit 1 clear)
+     - same
+   * - registers, TRIAL_ENABLE 0xFFF0 and 0x005A
+     - no check
+     - read 0x0000 and 0x000A, so no upper bit reaches bits 3:0
+     - new
+   * - registers, ERASURES 0xFFFF
+     - reads 0x0FFF (bits 15:12 ignored, 11:0 stored)
+     - reads 0xFFFF (every bit stored)
+     - same
+   * - registers, ERASURES 0x1234
+     - reads 0x0234
+     - reads 0x1234
+     - same
+   * - registers, ERASURES 0xEDCB
+     - no check
+     - reads 0xEDCB, the complement of 0x1234, so every bit is read back at 0 and at 1
+     - new
+   * - registers, other addresses
+     - CODE_LENGTH below 33 ignored and upper byte dropped, CONTROL bits and STATUS under them, MBIST write of 0xFFFE, read-only registers unchanged and unused addresses 0 after writes of 0xFFFF (26 steps)
+     - unchanged
+     - same
+   * - registers, final read-back
+     - TRIAL_ENABLE 0x0005, ERASURES 0x0234, CODE_LENGTH 0x0064, CONTROL 0
+     - TRIAL_ENABLE 0x000D, ERASURES 0x1234, the rest unchanged
+     - same
+   * - registers, frames of 40 edges
+     - ERASURES 0x0F0F written and read back
+     - unchanged
+     - same
+   * - registers, idle CORE_RESET pulses
+     - DISCARDED unchanged by four pulses with nothing in flight
+     - unchanged
+     - same
+   * - registers, TRIAL_ENABLE race
+     - 3 decodable workload.hex records, a and c as the file says, b with tx_fail on every symbol and as received
+     - unchanged
+     - same
+   * - registers, ERASURES race
+     - one_trial.hex enables trial 0 alone with field 0, 3 records with 3 or more errors outside the 12 least reliable, field 0 raised to 12, B leaves differently, A and C as the file says
+     - unchanged
+     - same
+   * - registers, erasure_config.hex
+     - played with its header (0x0007, 0x04F8, trial 1 at 15), header not checked
+     - played with its header (0x000F, 0x04F8, trial 1 at 15, trial 3 at 0), header not checked
+     - same
+   * - registers, trial_mask.hex
+     - played with its header (0x0005, trials 0 and 2), header not checked
+     - played with its header (0x000A, trials 1 and 3)
+     - same
+   * - registers, trial_mask.hex header
+     - no check
+     - the header must be 0x000A
+     - new
+   * - registers, single-trial rotation count
+     - one_trial.hex holds 6 records
+     - one_trial.hex holds 9 records, 3 (TRIALS - 1)
+     - stricter
+   * - registers, single-trial rotation
+     - trials 1 and 2, each alone with ERASURES 0, decode three records each as trial 0 does
+     - trials 1, 2 and 3
+     - stricter
+   * - trial runs
+     - none
+     - trialN_alone and trialN_alone_workload decoded as the files say, all counters, the header must enable trial N alone with ERASURES 0xC840
+     - new
+   * - power script, build and runs
+     - gate-level bench without RTL files, every run exits 0 within 900 s with BENCH PASS last and no BENCH FAIL, %Error or %Fatal, an activity window and a power session without error
+     - unchanged, with at most four simulations and four power sessions at once
+     - same
+   * - power script, limits
+     - one_trial and one_trial_erasures at most 0.50 of workload, idle at most 0.15, 95% of pins annotated, parasitics on 95% of nets with every gap explained, no SRAM enable while idle
+     - every run of --runs (by default the same two) at most 0.50, the rest unchanged
+     - same
+   * - power script, --runs
+     - no option
+     - an empty list, workload, idle, a name given twice or a name with other characters fails
+     - new
+
+The table counts 36 same, 2 stricter and 6 new, with nothing looser or removed. The findings are these.
+
+* No release 1.2 check became looser. ERASURES had four ignored bits at three trials and has none now, so the read-back of 0xFFFF can only show missing bits, and a write path left at the three-trial mask 0x0FFF fails it (steps 16, 17, 18 and 46). Together with 0x1234, 0xEDCB shows a bit stuck at 1 anywhere. A write path that drops bits is still caught only by the registers run, as in release 1.2, because the other runs keep the reset value or, as idle does, send no traffic after writing it.
+* trial_mask.hex now enables trials 1 and 3, so no run enables trials 0 and 2 together with 1 and 3 off, as the release 1.2 mask did. The comparator takes pairs 0 and 1 and 2 and 3, and each pair's case of the even trial alone still runs (one_trial, trial2_alone and trial 2 in the rotation), but not both at once with the final compare between them. We found no fault that only this mask would show, so it is noted and not counted as looser.
+* --runs replaces the two default one-trial runs instead of adding to them. Read as written, with --runs "trial1_alone" the script holds trial 1 alone to the limit and passes without the trial 0 run or the trial 3 run at 12 erasures. The call among the own checks of make signoff gives no --runs, so sign-off runs the two defaults as in release 1.2. To avoid a narrower run by hand, the default runs could always be kept, with --runs adding to them.
+* Nothing in the three reviewed files is still written for three trials. Verification, as committed in 897917e, still is: it gives one_trial_erasures as TRIAL_ENABLE 0004 with trial 2 at 12, the rotation as trials 1 and 2, the reliability_sums counts as 0, 6 and 12, and the power script's runs without --runs.
