@@ -118,7 +118,25 @@ Global routing
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The congestion report of the fifth extra iteration places the overflow in the 40 um channel between recv_bank4 and recv_bank5 (x = 885 to 915 um, y = 857 to 900 um) and along the top of the upper receive row (y = 979 um). Core_clk tree nets of the capture gates, receive read data, the output stage's codeword enable and bank addresses cross there. A scratch session that repeated the same steps (macro diodes, first route, repair_design, incremental route) ended without congestion, so the failure is marginal. The cause and its fix belong to the closure work and were not pursued here.
+The flow writes no report of that incremental route, so the stage was repeated on a copy of T5's build folder with a copy of the ORFS script in which that one route allows congestion (SCRIPTS_DIR pointed at the copy, nothing else changed). The repeated stage got past it, then ran repair_timing and stopped with the same error on the next incremental route. Its congestion report lists four global-routing cells, each 7.2 um square, short by one or two vertical tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (um)
+     - Capacity, usage
+     - Nets
+   * - (460.8, 1252.8), in trial 0
+     - 19, 21
+     - four core_clk tree nets and three gated clocks of trial 0's key-equation correction gates
+   * - (1389.6, 482.4) and (1389.6, 489.6), in the tx FIFO
+     - 19, 20
+     - four core_clk tree nets, the entry clocks of tx FIFO entries 0 and 4, entry data
+   * - (907.2, 856.8), the channel between recv_bank4 and recv_bank5
+     - 13, 14
+     - three core_clk tree nets, recv_bank5's capture gate clock, receive read data
+
+Every one of them is crowded by core_clk tree nets, and those carry the tree builder's double-spacing rule (1,742 nets of 4_cts.odb have a CTS_NDR rule, the tree nets named above among them), while gated clocks such as the tx FIFO's entry clocks have none. The repair in that stage again chased the tx ports of the mixed-corner session (6 buffers against tx_data[5] at -0.69 ns, 47 hold buffers against tx_data[2] at -3.43 ns, neither repaired). The fix belongs to the closure work: the clock rule where clock nets bunch, or fewer clock nets through those cells, and the tx ports judged with one corner in the flow's repair.
 
 Power: every trial alone
 ------------------------
