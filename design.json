@@ -37,7 +37,7 @@
     "top": "gomelo_tb",
     "files": ["tb/gomelo_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/extra"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,7 +50,7 @@
       "+test=uncorrectable",
       "+test=resets",
       "+test=rx_stop",
-      "+test=length_stop",
+      "+test=reliability_sums",
       "+test=registers",
       "+test=mbist"
     ]

@@ -213,6 +213,52 @@ The fixes in the Result column came after this review. They were judged by the t
      - lint of an instance without scan_en
      - fixed (58b33d8): no default, and the five link unit benches connect scan_en to 0. All seven link unit benches pass. async_fifo keeps its older default, which this review did not cover
 
+Review of the four-trial plan
+-----------------------------
+
+The plan for four trials was reviewed once more by a reviewer with the requirements, the plan, the specification's limits and the T4, R15 and P4 records, across all three classes of failure. Its findings and where they stand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-12
+     - The target for S was set from four times one trial, but the four trials draw 19.86 mW together at T4, not 4 x 5.06 mW, so the planned cut of 1.3 mW would leave the 12-erasure run at 0.494.
+     - serious
+     - Take the S target from the measured sum of the trials, list each cut by unit with its measured saving, and judge the cuts at the tree stage before the outline is fixed again.
+     - tree-stage power by unit before and after each batch; sign-off power ratios on the routed database
+     - open: the target is set from the measured sum at T5's tree stage (trials 4.83, 4.98, 5.24 and 5.29 mW, 20.34 mW together). The bounding run needs S at 9.25 mW for 0.49, a cut of 1.88 mW from 11.13 mW, with its S listed by unit in the T5 record. No cut has been made yet
+   * - DR-13
+     - The plan said the one-trial runs use the workload's words, but T4's figures came from files built for trial 0 and for the 12-erasure trial. Two runs then need not show any one trial.
+     - serious
+     - Choose the one-trial runs by measurement: each trial alone on the full-load words and on its own words at the four-trial tree stage. The runs that bound all eight become the bench's, and the specification says why.
+     - eight gate-level power runs on the four-trial tree-stage database; the chosen runs in the bench and the power script
+     - done (T5): trial 3 alone on the full-load words bounds all eight (0.520) and trial 2 on them comes next (0.518). Both are runs of the testbench (trial3_alone_workload, trial2_alone_workload) and the default one-trial runs of scripts/power_ratios.sh, and the specification's section on clock gating and power gives the reason
+   * - DR-14
+     - A bench that takes TRIALS from the package passes a three-trial RTL with three-trial case files, and an import would stop the power script's gate-level build, which has no package.
+     - serious
+     - The bench holds its own four-trial constants from the register table and imports nothing from rtl/. A three-trial RTL must fail it.
+     - the bench on a three-trial RTL (fails) and on the four-trial RTL (passes); the power script's gate-level build
+     - done: the bench's constants are its own (review above). On a scratch copy with TRIALS = 3 and the three-trial reset values, 16 of its 20 runs fail (verification plan). The power script built and ran its gate-level bench on T5's netlist
+   * - DR-15
+     - A die goal of 4,460,000 um2 allows about 3% more cell area, not 1.4%, because the pad ring adds a fixed width.
+     - minor
+     - Goal of 4,440,000 um2, about 2% of cell area over the four-trial build.
+     - sign-off die-area goal
+     - the specification's limits carry 4,440,000 um2. T5's die is 4,399,122 um2. No sign-off of the four-trial die has run yet
+   * - DR-16
+     - The trials cannot be held to regions, T4 did not record where the trials and the tx link landed, and its -0.97 ns removal was compared with R12 rather than release 1.2's own tree stage. The unit table and the extra bench were still written for three trials.
+     - minor
+     - Read and record the units' placement, compare the removal with release 1.2's tree stage, and bring the unit table and the extra bench to four trials.
+     - tree-stage record of the four-trial build
+     - done (T5): placement table and picture, the tx_fail and removal readings traced to the report that the flow writes before the core_clk tree is rebuilt and with both corners loaded (one corner on the tree-stage database: tx_fail +2.73 ns, removal +0.84 ns, R15's tree stage +2.69 and +0.77 ns). scripts/power_units.tcl counts four trials, and the extra bench's run is now a run of the chip testbench
+
 Review of the four-trial testbench
 ----------------------------------
 
@@ -421,3 +467,130 @@ The table counts 36 same, 2 stricter and 6 new, with nothing looser or removed. 
 * trial_mask.hex now enables trials 1 and 3, so no run enables trials 0 and 2 together with 1 and 3 off, as the release 1.2 mask did. The comparator takes pairs 0 and 1 and 2 and 3, and each pair's case of the even trial alone still runs (one_trial, trial2_alone and trial 2 in the rotation), but not both at once with the final compare between them. We found no fault that only this mask would show, so it is noted and not counted as looser.
 * --runs replaces the two default one-trial runs instead of adding to them. Read as written, with --runs "trial1_alone" the script holds trial 1 alone to the limit and passes without the trial 0 run or the trial 3 run at 12 erasures. The call among the own checks of make signoff gives no --runs, so sign-off runs the two defaults as in release 1.2. To avoid a narrower run by hand, the default runs could always be kept, with --runs adding to them.
 * Nothing in the three reviewed files is still written for three trials. Verification, as committed in 897917e, still is: it gives one_trial_erasures as TRIAL_ENABLE 0004 with trial 2 at 12, the rotation as trials 1 and 2, the reliability_sums counts as 0, 6 and 12, and the power script's runs without --runs.
+
+Runs moved into the chip testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second change followed 38c0ea2. The extra testbench (tb/extra/gomelo_extra_tb.sv) is deleted, and its one run reliability_sums is now a run of the chip testbench that reads tests/extra/reliability_sums.hex. Sign-off takes at most twelve bench runs, so length_stop became the end of the shortened run, and design.json lists reliability_sums in its place. The registers run also gained a test that runs trials 0 to 2 alone at 12 erasures on words of one_trial_erasures.hex.
+
+We read the changed testbench and its diff against 38c0ea2 (design.json, signoff/gomelo.toml, tb/bench.mk, tb/gomelo_tb.sv), the extra testbench at release 1.2 (92d8e05) and at 38c0ea2, which differ only in the reset values of TRIAL_ENABLE and ERASURES, and the length_stop run of 38c0ea2. Against these we read the register table, "Writes that meet traffic" and "Resets" in the interface, the CODE_LENGTH offer and the sorter order in the specification, and the model's trial decoder, which takes the erasure count and no trial index. We built the changed testbench, the testbench of 38c0ea2 and the extra testbench of 38c0ea2 in a scratch folder with Verilator 5.046 (-j 4, the flags of tb/bench.mk), on the RTL and case files of a0573b9. All twenty runs of the new run list pass. The twelve sign-off runs take 2.8 s of CPU time together, shortened 0.35 s and registers 0.70 s. The shortened run now ends at 147 us and registers at 282 us, inside the 600 us watchdog. On a scratch copy of a0573b9 with the change applied, sign-off's design and bench checks pass (signoff run signoff/gomelo.toml --only design,bench: 14 of 14 and 17 of 17 items, bench_latency_cycles 533, bench_codeword_cycles 300).
+
+Copies of the RTL with one change each were run on the old and the new testbench.
+
+* recv_bank4 never captures the reliability byte (mutant 4 by hand). The new reliability_sums run and the extra testbench print the same eight failures, on records 4, 10, 16 and 22 (first "record 4 symbol 5: tx_data 0x09 tx_fail 0, expected 0xcb 0"). The new workload, shortened and registers runs pass on it.
+* The register file offers a new n without waiting for the acknowledge. The new shortened run fails with "record 1: tx_valid low at symbol 0 of 33", as length_stop of 38c0ea2 does, and the shortened run of 38c0ea2 and the new registers run pass.
+* Coefficient 14 of trial 2's locator left out of the scaling. The new registers run fails on word 10 of one_trial_erasures.hex (record 78 of the run), the one with two errors beside the erasures. The registers run of 38c0ea2 passes, as do the new workload, one_trial_erasures, trial2_alone and trial2_alone_workload runs.
+* The same for other trials and coefficients. Trial 0 at coefficient 14 fails on word 1 alone, and trial 2 at 13 on words 6 and 10. Trial 1 at 13 fails on words 4 and 9, but also on two words of erasure_config.hex, where trial 1 has 15 erasures. Trial 0 at 12 fails on words 0, 1 and 2 and on a word of erasure_config.hex, where trial 0 has 8 erasures and can reach degree 12.
+
+Copies of the case files were also run. reliability_sums.hex with the flag nibble of record 0 set to 2 passes the new run and fails the extra testbench ("record 0 has a bad header 0xc2ff0000"). With the nibble set to 1 both fail. one_trial_erasures.hex cut to its first eight words fails the registers run with "one_trial_erasures.hex has fewer than 2 words with 2 errors beside 12 erasures". An instrumented copy of each testbench printed the counts that length_stop expects at its end: DECODED 2 and every other counter 0 at 38c0ea2, and DECODED 17, OVERRUN 6 and the others 0 in the new shortened run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 34 14
+
+   * - Check
+     - Before
+     - After
+     - Verdict
+   * - reliability_sums, file load
+     - 1 to 32 records, header nibble 0xC, flag nibble 0, n at least 33, record within the vector memory
+     - up to 256 records, nibble 0xC, n at least 33, within memory, flag nibble read as the record's flags
+     - looser (file only)
+   * - reliability_sums, one n
+     - every record has the n of record 0
+     - no guard, and play writes CODE_LENGTH before a change of n
+     - removed (file only)
+   * - reliability_sums, configuration
+     - header TRIAL_ENABLE and ERASURES written where they differ from reset, CODE_LENGTH if n is not 255, then 300 ns
+     - configure writes where the shadow differs, and no rx_sof within 300 ns of a write
+     - same
+   * - reliability_sums, ID after rst_n
+     - ID reads 0x5253 in the first frame
+     - no read in this run (register step 0 and the resets run read it)
+     - removed
+   * - reliability_sums, input rule
+     - every record accepted, a drop fails
+     - acceptance must match flag bit 0, which is 0 on every record
+     - same
+   * - reliability_sums, tx
+     - every symbol's tx_data and tx_fail, tx_valid for n symbols, tx_sof on symbol 0 alone, tx idle and 0 between codewords
+     - unchanged
+     - same
+   * - reliability_sums, latency
+     - tx_sof exactly L_rx(n) rx edges after the last symbol, a missing tx_sof fails
+     - unchanged, and no codeword due while another leaves
+     - same
+   * - reliability_sums, count on tx
+     - 24 of 24 codewords left on tx
+     - every accepted codeword starts at its release edge, else a failure
+     - same
+   * - reliability_sums, tx_clk
+     - no check
+     - tx_clk follows rx_clk edge for edge
+     - new
+   * - reliability_sums, counters
+     - DECODED, FAILED, OVERRUN 0
+     - DECODED, FAILED, ABANDONED 0, OVERRUN 0, DISCARDED 0
+     - stricter
+   * - reliability_sums, SPI
+     - spi_miso 0 between frames and outside the data bits
+     - unchanged
+     - same
+   * - reliability_sums, watchdog
+     - 200 us (the run ends at 75 us)
+     - 600 us (the run ends at 74 us)
+     - looser, no effect
+   * - reliability_sums, in sign-off
+     - extra bench, judged by coverage and mutants only, not at a release and not on netlists
+     - a bench run, judged on the RTL, on both netlists, by coverage and mutants and at a release
+     - stricter
+   * - length_stop, file guard
+     - shortened.hex holds records of 100 and 33 symbols
+     - unchanged, over the records of shortened.hex, the only file loaded
+     - same
+   * - length_stop, starting state
+     - power_up, CODE_LENGTH 255 from reset, counters 0, no previous codeword
+     - wait_drained after shortened, CODE_LENGTH 255 from its last record, the previous codeword left on tx
+     - same
+   * - length_stop, n = 100
+     - CODE_LENGTH written to 100, the codeword decodes with its exact latency
+     - unchanged
+     - same
+   * - length_stop, writes while rx_clk is stopped
+     - 226 and 33 written, CODE_LENGTH reads 33
+     - unchanged
+     - same
+   * - length_stop, codeword at 33
+     - sent 300 ns after the restart, decodes with its exact latency
+     - unchanged
+     - same
+   * - length_stop, counters
+     - DECODED 2, FAILED, ABANDONED, OVERRUN and DISCARDED 0
+     - DECODED 17, OVERRUN 6, FAILED, ABANDONED and DISCARDED 0, counted on from the shortened records
+     - stricter
+   * - length_stop, verdict and figure
+     - a run of its own, latency_cycles 352
+     - the end of shortened, with its verdict and latency_cycles 533
+     - removed (report only)
+   * - registers, one_trial_erasures.hex header
+     - no check
+     - the file must enable trial 3 alone with 12 in bits 15:12 of ERASURES
+     - new
+   * - registers, words at 12 erasures
+     - no check
+     - each of trials 0 to 2 needs a decodable word with 0, 1 and 2 errors outside the 12 least reliable positions, a different one for each trial
+     - new
+   * - registers, trials 0 to 2 at 12 erasures
+     - no check
+     - ERASURES 0xCCCC and each trial alone decode three words exactly as the file gives for trial 3
+     - new
+
+The table counts 11 same, 3 stricter, 4 new, 2 looser and 3 removed. Of the looser and removed rows only the ID read concerns the chip, and it is still checked in the registers and resets runs. The findings are these.
+
+* The new test at 12 erasures is correct. ERASURES 0xCCCC gives 12 in every field of the register table. The interface and the specification make the trials differ only in their erasure counts, and with one trial enabled select takes that trial's result, so the file's expectations for trial 3 alone hold for trial k alone. The model agrees, since its trial decoder takes no trial index. The testbench counts the errors beside the erasures with the specification's sorter order (a tie goes to the earlier symbol), and our own count of the file agrees. Trial 0 gets words 0, 2 and 1 of the file, trial 1 words 3, 4 and 9, and trial 2 words 5, 6 and 10. The ERASURES and TRIAL_ENABLE writes of each trial start after the last symbol of the trial before has been taken. Their frames take about 1.2 us each, well past the 20 core cycles in which that codeword samples the registers, and the next word waits 300 ns after the last write.
+* reliability_sums lost its own file guards (flag nibble 0 and one n), so the verification page's "the same or stricter checks" is not exact for it. A flag nibble of 2 now passes, as shown above. tb/extra/make_extra_cases.py writes flag nibble 0 and refuses a plan that breaks the input rule, and with these words at n = 255 and no gap a drop flag still fails the run, so only a file edited by hand could pass with wrong flags. We count this as minor. The page could state the difference, or the run could require flag nibble 0.
+* length_stop no longer starts from power_up, but the case still starts from the state it needs. The rx side holds 255 before the n = 100 write, as after reset, because the last record of shortened.hex is 255 symbols long. The offer's acknowledge has long returned, and the previous codeword has left tx, so both input rules hold for the codeword at 100 with a wide margin. The counters now start from DECODED 15 and OVERRUN 6, so by our reading a counter that the rx_clk stop or the CODE_LENGTH writes cleared would now show, where the old run expected zeros. The run has no verdict line of its own, and it is not reached when shortened stops after 12 failures. The latency figure of the codeword at 33 is no longer printed. No check is lost with this.
+* The 12-erasure test writes the same count to every field, so it cannot show a trial that reads another trial's field. By our reading the different counts of workload.hex and erasure_config.hex would show it, but we ran no copy of the RTL with such a fault. Its header check asks for exactly 0xC in bits 15:12, although 13 to 15 act as 12, which only narrows the files it accepts.
+* Not run were gate-level simulation, coverage and mutants of sign-off, the power script and the unit benches. The failures on mutated RTL above come from our own copies, not from sign-off's mutated design.
+
+After this review the reliability_sums run got its four checks back: every record must carry flag nibble 0 and the n of record 0, ID is read after rst_n, and the run has a watchdog of 200 us. Each was seen to fail once, on a file with a bad header, a file with a 254-symbol record, an RTL copy with another chip ID and a bench copy with a 50 us watchdog (verification plan, Reliability sums). That fix was not reviewed again in this way.

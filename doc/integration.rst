@@ -429,7 +429,7 @@ R15 ends in SIGNOFF PASS, with all 29 checks of sign-off passed (frozen, rebuilt
 
 Sign-off's notes on R15 say what its passes leave out. The rtl and equiv checks compare with scan_en and test_mode at 0 and leave the four scan outputs out. Within that, the rtl check proves every output, register and macro input of the final netlist equal to the RTL, with no compare point left to random simulation. DRC and LVS take the SRAMs, the pad cells and the pad fillers as the kit's black boxes, and DRC does not count 838 markers inside the pad cells, where a bond pad meets its I/O cell. The power figure takes its activity from a simulation without cell delays, so glitch power is left out.
 
-R15 was built from commit 57d2d80, whose RTL gives the CODE_LENGTH handshake an acknowledge. The directed run length_stop, which writes CODE_LENGTH twice while rx_clk is stopped, passed on R15's final netlist in the gate-level simulation of sign-off from all four starts.
+R15 was built from commit 57d2d80, whose RTL gives the CODE_LENGTH handshake an acknowledge. The directed run length_stop (at release 1.2 a run of its own, now the end of the shortened run), which writes CODE_LENGTH twice while rx_clk is stopped, passed on R15's final netlist in the gate-level simulation of sign-off from all four starts.
 
 Timing at the SRAM pins, the SRAM power and the MBIST timing rest on the kit's Liberty views of the macros, so those figures are estimates.
 

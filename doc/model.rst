@@ -319,6 +319,6 @@ Commands
    * - make model-test
      - self-test, then the five broken models, each of which must fail
    * - make extra-cases
-     - writes tests/extra for the extra testbench
+     - writes tests/extra for the testbench's reliability_sums run
    * - make schedule
      - schedule proof, writes doc/schedule_table.rst

@@ -28,13 +28,6 @@ sdc = ["constraints/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Words whose winner only the reliability sums settle, through every receive bank. Vectors in tests/extra.
-[[extra_bench]]
-top = "gomelo_extra_tb"
-files = ["tb/extra/gomelo_extra_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=reliability_sums"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 

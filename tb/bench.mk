@@ -3,10 +3,9 @@
 BENCH_DIR := build/bench
 
 # The first twelve are sign-off's runs. The trial runs give the one-trial activity of scripts/power_ratios.sh --runs.
-BENCH_RUNS := workload throughput idle one_trial one_trial_erasures shortened uncorrectable resets rx_stop length_stop registers mbist \
+BENCH_RUNS := workload throughput idle one_trial one_trial_erasures shortened uncorrectable resets rx_stop reliability_sums registers mbist \
   trial0_alone trial1_alone trial2_alone trial3_alone \
   trial0_alone_workload trial1_alone_workload trial2_alone_workload trial3_alone_workload
-EXTRA_BENCH_RUNS := reliability_sums
 BENCH_PERIOD_NS ?= 7.518
 BENCH_THREADS ?= 4
 BENCH_ARGS ?=
@@ -35,25 +34,18 @@ $(BENCH_DIR)/obj/gomelo_tb: tb/gomelo_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
 	verilator $(BENCH_FLAGS) --top-module gomelo_tb --Mdir $(BENCH_DIR)/obj -o gomelo_tb $(BENCH_INC) $(BENCH_MODELS) $(BENCH_RTL) \
 	  tb/gomelo_tb.sv > $(BENCH_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
-# Extra testbench of the same top, with its vectors in tests/extra
-$(BENCH_DIR)/obj_extra/gomelo_extra_tb: tb/extra/gomelo_extra_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
-	@mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) --top-module gomelo_extra_tb --Mdir $(BENCH_DIR)/obj_extra -o gomelo_extra_tb $(BENCH_INC) \
-	  $(BENCH_MODELS) $(BENCH_RTL) tb/extra/gomelo_extra_tb.sv > $(BENCH_DIR)/build_extra.log 2>&1 || \
-	  { grep -m 5 '%Error' $(BENCH_DIR)/build_extra.log; exit 1; }
-
 PYTHON ?= python3
 
+# Words of the reliability_sums run, which reads them from tests/extra
 extra-cases:
 	$(PYTHON) tb/extra/make_extra_cases.py --out tests/extra
 
 # A run passes when its last own line is BENCH PASS and it printed no BENCH FAIL or error
-bench: $(BENCH_DIR)/obj/gomelo_tb $(BENCH_DIR)/obj_extra/gomelo_extra_tb
+bench: $(BENCH_DIR)/obj/gomelo_tb
 	@failed=0; \
-	for entry in $(addprefix obj/gomelo_tb:,$(BENCH_RUNS)) $(addprefix obj_extra/gomelo_extra_tb:,$(EXTRA_BENCH_RUNS)); do \
-	  run=$${entry#*:}; \
+	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
-	  timeout 300 $(BENCH_DIR)/$${entry%%:*} +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  timeout 300 $(BENCH_DIR)/obj/gomelo_tb +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
 	  figures=$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' '); \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \

@@ -98,6 +98,7 @@ module gomelo_tb;
 
   string test_name = "workload";
   string cases_folder = "tests/cases";
+  string extra_folder = "tests/extra";
   real core_period = 7.518;
   real rx_period = 10.0;
   realtime watchdog = 600000.0;
@@ -959,16 +960,13 @@ module gomelo_tb;
     check_counters(1'b1);
   endtask
 
-  // Two CODE_LENGTH writes while rx_clk is stopped
+  // Two CODE_LENGTH writes while rx_clk is stopped, after the shortened run with its records
   task automatic run_length_stop();
-    int first;
-    int count;
     int longer = -1;
     int shorter = -1;
     realtime stop_time;
 
-    load_cases("shortened.hex", first, count);
-    for (int r = first; r < first + count; r++) begin
+    for (int r = 0; r < record_total; r++) begin
       if (record_n[r] == 100 && longer < 0) longer = r;
       if (record_n[r] == 33 && shorter < 0) shorter = r;
     end
@@ -976,7 +974,7 @@ module gomelo_tb;
       fail("bench: shortened.hex needs records of 100 and 33 symbols");
       return;
     end
-    power_up();
+    wait_drained();
 
     // One codeword at n = 100 with rx_clk running
     configure(longer);
@@ -999,6 +997,30 @@ module gomelo_tb;
     not_before = $realtime + LENGTH_SETTLE;
     send_record(shorter, record_n[shorter], 1'b1);
     stop_traffic();
+    check_counters(1'b1);
+  endtask
+
+  // The words were chosen for accepted records at one n, so a file with a drop flag or a second n
+  // is refused before power-up.
+  task automatic run_reliability_sums();
+    int first;
+    int count;
+
+    load_cases("reliability_sums.hex", first, count);
+    for (int r = first; r < first + count; r++) begin
+      if (record_flags[r] != 4'h0)
+        fail($sformatf("reliability_sums.hex: record %0d has a bad header 0x%08x", r - first, vectors[record_start[r]]));
+      if (record_n[r] != record_n[first]) fail($sformatf("bench: record %0d has another n than record 0", r - first));
+    end
+    if (count == 0 || error_count > 0) return;
+
+    power_up();
+    expect_register(ID, 16'h5253, "ID after rst_n");
+    configure(first);
+    check_flags = 1'b1;
+    play(first, count, 1'b0);
+    stop_traffic();
+    check_flags = 1'b0;
     check_counters(1'b1);
   endtask
 
@@ -1236,6 +1258,7 @@ module gomelo_tb;
     int count;
     int picked [3];
     int found;
+    int chosen;
     logic [15:0] value;
     access_t steps [] = '{
       '{1'b0, ID, 16'h0000, 16'h5253},
@@ -1402,6 +1425,30 @@ module gomelo_tb;
         stop_traffic();
       end
     end
+
+    // The same at 12 erasures against trial 3 in one_trial_erasures.hex. Each trial gets words with 0, 1
+    // and 2 errors beside its erasures, so that every locator coefficient up to degree 14 is used.
+    load_cases("one_trial_erasures.hex", first, count);
+    if (count > 0 && (record_trials[first] != 4'(1 << (TRIALS - 1)) || record_erasures[first][15:12] != 4'hC))
+      fail("bench: one_trial_erasures.hex must enable trial 3 alone at 12 erasures");
+    for (int k = 0; k < TRIALS - 1; k++) begin
+      write_register(ERASURES, 16'hCCCC);
+      write_register(TRIAL_ENABLE, 16'(1 << k));
+      not_before = spi_data_edge + LENGTH_SETTLE;
+      for (int outside = 0; outside < 3; outside++) begin
+        found = 0;
+        chosen = -1;
+        for (int r = first; r < first + count && chosen < 0; r++) begin
+          if (expected_fail(r, 0) || errors_outside_erasures(r, 12) != outside) continue;
+          if (found == k) chosen = r;
+          found++;
+        end
+        if (chosen < 0) fail($sformatf("bench: one_trial_erasures.hex has fewer than %0d words with %0d errors beside 12 erasures",
+                                       k + 1, outside));
+        else play(chosen, 1, 1'b0);
+      end
+      stop_traffic();
+    end
     check_counters(1'b1);
   endtask
 
@@ -1411,8 +1458,10 @@ module gomelo_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_folder));
+    void'($value$plusargs("extra_cases=%s", extra_folder));
     void'($value$plusargs("period_ns=%f", core_period));
     if (test_name == "throughput") rx_period = 8.84;
+    if (test_name == "reliability_sums") watchdog = 200000.0;
 
     case (test_name)
       "workload": run_file("workload.hex", 1'b0, 1'b0);
@@ -1423,14 +1472,20 @@ module gomelo_tb;
       "trial0_alone", "trial1_alone", "trial2_alone", "trial3_alone",
       "trial0_alone_workload", "trial1_alone_workload", "trial2_alone_workload", "trial3_alone_workload":
         run_file({test_name, ".hex"}, 1'b0, 1'b1, test_name.substr(5, 5).atoi());
-      "shortened": run_shortened();
+      "shortened": begin
+        run_shortened();
+        run_length_stop();
+      end
       "uncorrectable": begin
         stretch = 1'b1;
         run_file("uncorrectable.hex", 1'b0, 1'b1);
       end
       "resets": run_resets();
       "rx_stop": run_rx_stop();
-      "length_stop": run_length_stop();
+      "reliability_sums": begin
+        cases_folder = extra_folder;
+        run_reliability_sums();
+      end
       "registers": run_registers();
       "mbist": run_mbist();
       default: fail({"unknown test ", test_name});

@@ -63,7 +63,7 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: model self-test, schedule proof, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and placement, `signoff run --early` on the placed database, floorplan checks |
-| `make bench` | every run of the chip testbench and of the extra testbench (tb/extra) on the RTL with Verilator |
+| `make bench` | every run of the chip testbench on the RTL with Verilator: the twelve runs of sign-off and the eight single-trial runs of the power measurement |
 | `make cases` | regenerates tests/cases from the model |
 | `make flow-place`, `make flow-grt`, `make flow-route`, `make flow-final`, `make flow-eco` | the physical flow up to each stage, under build/flow; flow-eco is the scripted ECO on the routed database |
 | `make signoff` | the full rebuild to GDS through the ECO stage, seal ring and fill, the sign-off run, the project's own checks, then the hand-off views; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
