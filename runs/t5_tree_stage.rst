@@ -241,6 +241,156 @@ scripts/power_units.tcl then read each dump with the same database, constraints/
      - 1.490
      - 9.603
 
+The unit table of scripts/power_units.tcl for full load, the two heaviest runs, trial 3 on its own words and idle (trial k is its key equation, Chien-Forney stage and the rest of the trial; the other rows are S):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - workload
+     - trial3_alone_workload
+     - trial2_alone_workload
+     - trial3_alone
+     - idle
+   * - trial 0
+     - 4.833
+     - 0.061
+     - 0.061
+     - 0.060
+     - 0.027
+   * - trial 1
+     - 4.981
+     - 0.036
+     - 0.030
+     - 0.036
+     - 0.022
+   * - trial 2
+     - 5.236
+     - 0.040
+     - 5.229
+     - 0.040
+     - 0.019
+   * - trial 3
+     - 5.289
+     - 5.279
+     - 0.031
+     - 5.174
+     - 0.019
+   * - syndromes
+     - 1.726
+     - 1.728
+     - 1.728
+     - 1.665
+     - 0.000
+   * - sorter
+     - 0.536
+     - 0.535
+     - 0.535
+     - 0.484
+     - 0.000
+   * - receive write path
+     - 1.269
+     - 1.268
+     - 1.268
+     - 1.222
+     - 0.002
+   * - rx link
+     - 0.994
+     - 0.994
+     - 0.994
+     - 0.982
+     - 0.610
+   * - rx FIFO
+     - 0.673
+     - 0.673
+     - 0.673
+     - 0.657
+     - 0.271
+   * - pipeline control
+     - 0.392
+     - 0.392
+     - 0.392
+     - 0.389
+     - 0.002
+   * - select
+     - 0.010
+     - 0.008
+     - 0.005
+     - 0.008
+     - 0.000
+   * - output stage
+     - 1.085
+     - 1.067
+     - 1.068
+     - 1.082
+     - 0.002
+   * - tx FIFO
+     - 1.141
+     - 1.137
+     - 1.141
+     - 1.139
+     - 0.513
+   * - tx link
+     - 0.490
+     - 0.485
+     - 0.485
+     - 0.491
+     - 0.238
+   * - bank control
+     - 2.044
+     - 1.878
+     - 1.873
+     - 2.000
+     - 0.003
+   * - registers and SPI
+     - 0.128
+     - 0.127
+     - 0.127
+     - 0.126
+     - 0.122
+   * - MBIST
+     - 0.008
+     - 0.007
+     - 0.007
+     - 0.008
+     - 0.002
+   * - reset and control
+     - 0.126
+     - 0.126
+     - 0.126
+     - 0.126
+     - 0.126
+   * - counters
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.002
+   * - scan
+     - 0.033
+     - 0.033
+     - 0.023
+     - 0.033
+     - 0.016
+   * - core_clk trunk
+     - 0.385
+     - 0.385
+     - 0.385
+     - 0.385
+     - 0.385
+   * - rx_clk trunk
+     - 0.149
+     - 0.149
+     - 0.149
+     - 0.149
+     - 0.149
+   * - total
+     - 31.531
+     - 16.410
+     - 16.332
+     - 16.260
+     - 2.528
+
 Two orderings hold in every pair. On the full-load words each trial alone draws about its full-load figure (trial 3: 5.279 against 5.289 mW), and 0.10 to 0.36 mW more than on its own words, which run from no error to the trial's limit. And T rises with the erasure count, by 0.05 to 0.36 mW from one trial to the next. The rise is in the Chien-Forney stage (3.13, 3.34, 3.68 and 3.93 mW for trials 0 to 3 on their own words, 3.38, 3.54, 3.79 and 3.99 on the full-load words), whose locator holds e + v terms, so more of its term registers change at every position and more roots need a Forney value. The key-equation stage stays between 1.2 and 1.4 mW. S moves by only 0.15 mW across the ten runs (10.98 to 11.13 mW), since the symbol-rate units see the same traffic at n = 255 in every run. So trial 3 alone on the full-load words bounds all eight, at 0.520, and trial 2 alone on the same words comes next at 0.518, 0.08 mW below it.
 
 The bench's one-trial runs for the power script are therefore trial3_alone_workload and trial2_alone_workload. The second is kept because its margin to the first is under 0.5% of full load, less than a later layout change could move. The one_trial and one_trial_erasures runs keep their place among the bench's functional runs. The S target of the power work that follows is the S of trial3_alone_workload at 0.49: 9.25 mW at this stage, a cut of 1.88 mW from 11.13 mW. The cut must come from S, since both runs keep their T, and the largest parts of S in that run are bank control (1.88 mW), syndromes (1.73), the receive write path (1.27), the tx FIFO (1.14), the output stage (1.07), the rx link (0.99), the rx FIFO (0.67), the sorter (0.54), the tx link (0.49), pipeline control (0.39) and the core_clk trunk (0.39).
