@@ -160,13 +160,15 @@ The specification requires that no SRAM is enabled while idle, and the macro wra
 Mutants and coverage
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when some run fails. The draw follows the RTL, so it changed with the three RTL changes after the freeze, with the clock gating of release 1.2 and again with the fourth trial. We ran the mutants on the four-trial RTL with this testbench::
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when some run fails. The draw follows the RTL, so it changed with the three RTL changes after the freeze, with the clock gating of release 1.2 and again with the fourth trial. We ran the mutants on the four-trial RTL with this testbench, in a clean clone of commit 69fa807 (4 threads)::
 
     signoff run signoff/gomelo.toml --only design,bench,coverage,mutants --out OUT -j 4
 
-    FAIL  mutants      1 of 2 items passed, 303 s
+    OPEN  mutants      1 of 2 items passed, 249 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
             control: 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+
+The same run covered 1246 of 1253 lines (99.44%) and 434 of 443 branches (97.97%), and its twelve runs took 2.5 s of simulation (rtl_simulation_s). The mutants item is open because signoff/pending lists it. The same command with --release stops at once with ``SIGNOFF ERROR: a release runs every check: drop --only`` (exit 2).
 
 An earlier run of the same checks on the same RTL, with the testbench's four-trial register values but before the two new runs, with the extra testbench and with the case files of the T4 study, caught 25 of 30 and 13 of 20. The reliability_sums run now catches mutant 4, as the extra testbench did, and the rotation at 12 erasures catches mutant 96. With no extra bench these are also the figures that a release run counts. Sign-off refuses --release together with --only ("a release runs every check: drop --only"), so no release run of these checks was made. The draw over all modules stays one mutant short of its bar in every run, because none of its five survivors (1, 5, 13, 18 and 23) can be told from the RTL by a result that the specification fixes.
 

@@ -70,6 +70,6 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, and the clock report |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
-CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of release 1.2's commit 92d8e05, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 626 s with THREADS=4.
+CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 69fa807 (four trials), started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 720 s with THREADS=4. The mutants item of sign-off is open there (signoff/pending), and the placed database came out byte-identical to run T5's.
 
 build/ is a link to a cache folder on the build machine and is never committed; a clean checkout builds everything from the committed files.
