@@ -170,7 +170,7 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and a m
 
 The same run covered 1246 of 1253 lines (99.44%) and 434 of 443 branches (97.97%), and its twelve runs took 2.5 s of simulation (rtl_simulation_s). The mutants item is open because signoff/pending lists it. The same command with --release stops at once with ``SIGNOFF ERROR: a release runs every check: drop --only`` (exit 2).
 
-An earlier run of the same checks on the same RTL, with the testbench's four-trial register values but before the two new runs, with the extra testbench and with the case files of the T4 study, caught 25 of 30 and 13 of 20. The reliability_sums run now catches mutant 4, as the extra testbench did, and the rotation at 12 erasures catches mutant 96. With no extra bench these are also the figures that a release run counts. Sign-off refuses --release together with --only ("a release runs every check: drop --only"), so no release run of these checks was made. The draw over all modules stays one mutant short of its bar in every run, because none of its five survivors (1, 5, 13, 18 and 23) can be told from the RTL by a result that the specification fixes.
+An earlier run of the same checks on the same RTL, with the testbench's four-trial register values but before the two new runs, with the extra testbench and with the case files of run T4, caught 25 of 30 and 13 of 20. The reliability_sums run now catches mutant 4, as the extra testbench did, and the rotation at 12 erasures catches mutant 96. With no extra bench these are also the figures that a release run counts. Sign-off refuses --release together with --only ("a release runs every check: drop --only"), so no release run of these checks was made. The draw over all modules stays one mutant short of its bar in every run, because none of its five survivors (1, 5, 13, 18 and 23) can be told from the RTL by a result that the specification fixes.
 
 In earlier draws three survivors led to checks. A last-symbol detector that ignored rx_sof let a codeword cut in the slot of its n-th symbol through, and a count of codewords in flight that was wrong on every other rx cycle gave DISCARDED counts after a reset with nothing in flight. A select decision that lost its reset stayed valid for one cycle into a datapath reset, after the fail flag had been cleared, so a codeword that no trial decoded was counted in DECODED. The reset sweep at the end of the resets run catches it at 428 core cycles. Mutant 4 of release 1.2 (recv_bank4 never captures the reliability byte) led to the reliability_sums words, and the run now fails on every word written to bank 4.
 
