@@ -183,26 +183,26 @@ Registers are 16 bits wide. Bits not listed read 0 and are ignored on writes. Th
      - 0x0000
      - bits 7:0, codewords discarded by a datapath reset
 
-The chip has four trials. TRIAL_ENABLE bits 15:4 read 0 and ignore writes, and every bit of ERASURES can be written and read back. By default the trials erase 0, 4, 8 and 12 positions. Counters count up by one per event and wrap. DECODED and FAILED count at the select decision of each codeword. The MBIST failing-macro bits are recv_bank0 to recv_bank5 in bits 8 to 13 and error_bank0 and error_bank1 in bits 14 and 15. STATUS bit 0 reads 1 during the first core cycles after rst_n, while CONTROL holds a reset bit, and while MBIST runs, and for up to four core cycles after BUSY clears while the reset release passes through the synchronizers.
+The chip has four trials. TRIAL_ENABLE bits 15:4 read 0 and ignore writes, and every bit of ERASURES can be written and read back. By default the trials erase 0, 4, 8 and 12 positions. Counters count up by one per event and wrap. OVERRUN and DISCARDED show an event within 400 ns of running rx_clk. DECODED and FAILED count at the select decision of each codeword, between 160 + n core cycles after the codeword's last symbol and 200 + n core cycles after the third rising rx_clk edge that follows it. The MBIST failing-macro bits are recv_bank0 to recv_bank5 in bits 8 to 13 and error_bank0 and error_bank1 in bits 14 and 15. STATUS bit 0 reads 1 during the first core cycles after rst_n, while CONTROL holds a reset bit, and while MBIST runs, and for up to four core cycles after BUSY clears while the reset release passes through the synchronizers.
 
 Resets
 ------
 
 rst_n resets the whole chip. rst_n must stay low for at least 10 ns. The core and rx_clk logic leave reset through reset synchronizers: an rx_sof taken at the first or second rising rx_clk edge after rst_n rises is ignored with its codeword, and one at the third edge or later is accepted. An SPI frame may start once rst_n is high.
 
-CORE_RESET resets the decoder datapath and LINK_RESET the rx_clk logic. Because a codeword must never be separated from its release stamp, each of them also flushes the other side: while either bit is 1, every codeword in the chip is discarded (received, partial, being decoded, waiting for release or leaving on tx), both link FIFOs are emptied, all release stamps are cleared, the rx port ignores its inputs and tx_valid is low. The tx outputs are cleared at a rising rx_clk edge, never between edges, and a codeword cut off on tx simply ends. DISCARDED counts each codeword whose rx_sof was taken at least one rx_clk edge before the reset took hold and whose last symbol had not left on tx. Codewords discarded by a reset made while rx_clk is stopped are counted once rx_clk runs again. The register file, the SPI port and the counters keep their state.
+CORE_RESET resets the decoder datapath and LINK_RESET the rx_clk logic. Because a codeword must never be separated from its release stamp, each of them also flushes the other side: while either bit is 1, every codeword in the chip is discarded (received, partial, being decoded, waiting for release or leaving on tx), both link FIFOs are emptied, all release stamps are cleared, the rx port ignores its inputs and tx_valid is low from the first rising rx_clk edge after the reset takes hold. The tx outputs are cleared at a rising rx_clk edge, never between edges, so a symbol launched before rx_clk stopped is still taken at the first edge after the restart. A codeword cut off on tx simply ends. DISCARDED counts each codeword whose rx_sof was taken at least one rx_clk edge before the reset took hold and whose last symbol had not left on tx. Codewords discarded by a reset made while rx_clk is stopped are counted once rx_clk runs again. The register file, the SPI port and the counters keep their state.
 
 After a datapath reset the input rule starts afresh: the first accepted codeword has no previous one to be compared with. When the bit is written back to 0, the rx port accepts the first rx_sof that comes at least 200 ns after the rising spi_sck edge that samples the last data bit of that write. An rx_sof earlier than that may be accepted or ignored. Where rx_clk is stopped when the bit is cleared, the rx_sof must also come at the third rising rx_clk edge after the restart or later. tx restarts with the tx_sof of the first codeword accepted after the reset.
 
 Writes that meet traffic
 ------------------------
 
-* CODE_LENGTH applies to every codeword whose rx_sof comes at least 300 ns after the rising spi_sck edge that samples the write's last data bit, counting only time in which rx_clk runs. A codeword whose rx_sof falls inside that window gets either the old or the new n, and the same n on every side of the chip. Writes made while rx_clk is stopped are not lost: the last of them applies to every codeword whose rx_sof comes at least 300 ns after rx_clk restarts.
-* TRIAL_ENABLE and ERASURES are sampled once per codeword when its key-equation stage starts, at most 20 core cycles after its last symbol is taken, and travel with it to the select decision. A write takes effect within 150 ns of its last data edge and never changes a codeword that has already been sampled.
+* CODE_LENGTH applies to every codeword whose rx_sof comes at least 300 ns after the rising spi_sck edge that samples the write's last data bit, counting only time in which rx_clk runs. A codeword whose rx_sof falls inside that window gets either the old or the new n, and the same n on every side of the chip. Writes made while rx_clk is stopped are not lost: the last of them applies to every codeword whose rx_sof comes at least 300 ns after rx_clk restarts. A codeword whose rx_sof comes within those 300 ns gets the n in force before the stop or any value written during it.
+* TRIAL_ENABLE and ERASURES are sampled once per codeword when its key-equation stage starts, at most 20 core cycles after the third rising rx_clk edge that follows its last symbol, and travel with it to the select decision. A write takes effect within 150 ns of its last data edge and never changes a codeword that has already been sampled.
 * A write of CONTROL takes effect within 150 ns of its last data edge, as above.
 * Counter reads race their own updates: a read returns the value before or after an update that falls in the same core cycle, never a mixture.
 
 Memory BIST
 -----------
 
-Writing MBIST bit 0 = 1 starts March C- on all eight memories at once (ignored while BUSY). The run first holds the datapath in reset as CORE_RESET does, discarding and counting codewords in flight, then takes the memories over through their BIST ports, and finally releases the datapath, after which the rx port waits for an rx_sof as after CORE_RESET. BUSY is 1 from the write until the datapath is released. DONE is set at the end of the run and cleared at the next start, FAIL is set when any macro failed, and bits 15:8 name the failing macros. A run takes about 10 x 256 core cycles plus a few tens, about 20 us.
+Writing MBIST bit 0 = 1 starts March C- on all eight memories at once (ignored while BUSY). The start takes effect within 150 ns of its last data edge. The run first holds the datapath in reset as CORE_RESET does, discarding and counting codewords in flight, then takes the memories over through their BIST ports, and finally releases the datapath. After the run the rx port accepts the first rx_sof that comes at least 200 ns after BUSY clears and, where rx_clk is stopped then, at the third rising rx_clk edge after the restart or later. BUSY is 1 from the write until the datapath is released. DONE is set at the end of the run and cleared at the next start, FAIL is set when any macro failed, and bits 15:8 name the failing macros. A run takes about 10 x 256 core cycles plus a few tens, about 20 us.

@@ -234,7 +234,7 @@ Each clock domain has its own reset synchronizer, asynchronously asserted and re
      - spi_sck
      - the SPI frame state (rst_n low or spi_csn high)
 
-CORE_RESET is meant to reset the decoder datapath and LINK_RESET the rx_clk logic. A reset of one side alone would separate codewords from their release stamps: a codeword in stage K would leave in the next codeword's slot after LINK_RESET, and after CORE_RESET the next codeword would be matched to an old stamp. Both bits therefore drive both datapath resets, each through its own domain's synchronizer, as MBIST does while it runs. While either is held, every codeword in the chip is discarded and counted, both FIFOs are empty, the stamps are cleared, the rx port ignores its inputs and tx is idle. Afterwards the rx port waits for an rx_sof and tx restarts with a tx_sof. No port accepts a transfer while the logic behind it is in reset: rx symbols are ignored until two rx_clk edges after the rx datapath reset is released, and the SPI front end ignores SCK while spi_csn is high.
+CORE_RESET is meant to reset the decoder datapath and LINK_RESET the rx_clk logic. A reset of one side alone would separate codewords from their release stamps: a codeword in stage K would leave in the next codeword's slot after LINK_RESET, and after CORE_RESET the next codeword would be matched to an old stamp. Both bits therefore drive both datapath resets, each through its own domain's synchronizer, as MBIST does while it runs. While either is held, every codeword in the chip is discarded and counted, both FIFOs are empty, the stamps are cleared, the rx port ignores its inputs and tx is idle from the first rising rx_clk edge after the reset takes hold. Afterwards the rx port waits for an rx_sof and tx restarts with a tx_sof. No port accepts a transfer while the logic behind it is in reset: rx symbols are ignored until two rx_clk edges after the rx datapath reset is released, and the SPI front end ignores SCK while spi_csn is high.
 
 The rx_clk domain keeps its counters (OVERRUN, DISCARDED and the count of codewords in flight) under rst_n alone, so that a datapath reset can count what it discards. They reach the register file as Gray codes through synchronizers. test_mode routes rst_n straight to every asynchronous reset, so the synchronizers can sit in the scan chains.
 
