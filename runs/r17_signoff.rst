@@ -116,4 +116,4 @@ Not checked
 
 R17 wrote no hand-off views. By the time make signoff reached them the clone held 716f88c, whose func and mbist constraints are inputs of the tree stage's content stamp, although no step there reads them, so make views started the flow again from the clock tree. That rebuild was stopped in detailed routing, before it reached the ECO results and the GDS that sign-off reads.
 
-R18 is make signoff from an empty build folder at 716f88c, started to rebuild every result from the committed files. Its base and ECO final databases (6_final.odb) and its final netlist are byte-identical to R17's. Its GDS files differ in their bytes, which was not looked into further. R18's sign-off, own checks and views had not finished when this record was written, so the release has no hand-off views from a finished run.
+R18 is make signoff from an empty build folder at 716f88c, started to rebuild every result from the committed files. Its base and ECO final databases (6_final.odb) and its final netlist are byte-identical to R17's. Its GDS files differ in their bytes. R18's sign-off, own checks and views had not finished when this record was written. The views were later written from R17's build folder, and a KLayout XOR finds no difference between R17's and R18's finished GDS (R17 views record).
