@@ -3,7 +3,7 @@ Release 2.0
 
 Release 2.0 hands over the four-trial Gomelo-RSD chip as built by run R17 (runs/r17_signoff.rst). Its flow stages ran on commit 5a50320's files, its ECO stage on a01d523's, and its closing sign-off on 716f88c's, whose constraints bound the one scan hop that timing rx_clk at 8.84 ns made visible. None of the later commits changes a layout input.
 
-Sign-off gives SIGNOFF PASS on R17 with all 29 checks passed, and ``signoff run --release`` gives SIGNOFF PASS with 30 passed, the record check against runs/signoff.csv among them. One own check fails, the one-trial power ratio (signoff/pending), which is not a sign-off check.
+Sign-off gives SIGNOFF PASS on R17 with all 29 checks passed, and ``signoff run --release`` gives SIGNOFF PASS with 30 passed, the record check against runs/signoff.csv among them. One of the project's own checks fails, the one-trial power ratio (signoff/pending), so release 2.0 is not signed off. The hand-off views were written from R17's build folder and read back (runs/r17_views.rst).
 
 Contents
 --------

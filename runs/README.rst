@@ -261,7 +261,7 @@ Each flow run that decided something has a record here, and each full sign-off r
      - an empty build folder gives R15's databases bit for bit (R16 record)
    * - R17
      - 5a50320 (flow), a01d523 (ECO), 716f88c (sign-off)
-     - make signoff from a clean checkout, GDS, sign-off, own checks, views
+     - make signoff from a clean checkout, GDS, sign-off, own checks; views written afterwards from its build folder (R17 views record)
      - 49,848
      - +0.159 (sign-off, rx_clk at 8.84 ns)
      - 0.00
@@ -275,7 +275,7 @@ Each flow run that decided something has a record here, and each full sign-off r
 RTL freeze
 ----------
 
-The RTL was frozen at commit c6e7bca. R05, R06 and R07 are built from it, R08 from the RTL with the two changes below, and the floorplan is fixed by its synthesized netlist (R06 synthesis: 36,202 standard cells, of them 28,855 logic cells and 4,820 flops). The die is 1,831 x 2,196 um. The core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 um wide and 1,455.30 um tall (aspect 1.33), and the scan-mapped cells fill 51.96% of it. A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason. Five changes came after the freeze, each followed by a new mutant draw and coverage run (doc/verification.rst). The first three were reviewed (doc/design_review.rst, R3 and R4), and the last two have had no review of their own:
+The RTL was frozen at commit c6e7bca. R05, R06 and R07 are built from it, R08 from the RTL with the two changes below, and the floorplan is fixed by its synthesized netlist (R06 synthesis: 36,202 standard cells, of them 28,855 logic cells and 4,820 flops). At the freeze the die was 1,831 x 2,196 um. The core ran from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 um wide and 1,455.30 um tall (aspect 1.33), and the scan-mapped cells filled 51.96% of it. Release 2.0 moved to a 1,911 x 2,302 um die with four trials (73007d9). A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason. Five changes came after the freeze, each followed by a new mutant draw and coverage run (doc/verification.rst). The first three were reviewed (doc/design_review.rst, R3 and R4), and the last two have had no review of their own:
 
 .. list-table::
    :header-rows: 1

@@ -4,13 +4,13 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ![Layout of run R17 with seal ring and fill](runs/r17_layout.png)
 
-**Status: release 2.0, SIGNOFF PASS.** Main is the four-trial chip, laid out in run R17 (runs/r17_signoff.rst) with rx_clk and tx_clk timed at 8.84 ns. Sign-off of R17's database with the files of 716f88c gives SIGNOFF PASS with all 29 checks passed, and `signoff run --release` on it with the files of 518efe2 gives SIGNOFF PASS with 30 passed, the record check among them (doc/release_2.0.rst). R18, make signoff from an empty build folder at 716f88c, gave R17's final database and netlist byte for byte. One of the project's own targets is still missed: one trial alone draws 0.534 of full load (trial 3 on the full-load words) against 0.50, as signoff/pending lists, and release 2.0 did no power work on it.
+**Status: release 2.0, not signed off: sign-off gives SIGNOFF PASS, and one of the project's own targets is missed.** One trial alone draws 0.534 of full load (trial 3 on the full-load words) against the limit of 0.50, as signoff/pending lists. Main is the four-trial chip, laid out in run R17 (runs/r17_signoff.rst) with rx_clk and tx_clk timed at 8.84 ns. Sign-off of R17's database with the files of 716f88c gives SIGNOFF PASS with all 29 checks passed, and `signoff run --release` on it with the files of 518efe2 gives SIGNOFF PASS with 30 passed, the record check among them (doc/release_2.0.rst). R18, make signoff from an empty build folder at 716f88c, gave R17's final database and netlist byte for byte. The hand-off views of R17 were written and read back from its build folder (runs/r17_views.rst).
 
 Releases are named by their commits, since the repository keeps no tags: release 1.0 is 1ce9d65 (R08), 1.1 is 94b9225 (R12), 1.2 is 92d8e05 (R15) and 2.0 is 716f88c (R17); the commits after it change only records and documents.
 
 ## RTL freeze and changes after it
 
-The RTL was frozen at commit c6e7bca. The die is 1,831 x 2,196 um and the core runs from (370.08, 366.66) to (1,460.64, 1,821.96) um, 1,090.56 x 1,455.30 um (4:3, taller than wide). A later RTL change needs a reason from a report, a review or a failing test. Two came after the freeze: CODE_LENGTH is offered to the rx side with an acknowledge (3acc6ca, because the directed run length_stop lost writes made while rx_clk was stopped), and the sorter, the output skid buffer and the tx release stamps are gated by their writes (145a20f, from R07's power breakdown). Both were reviewed (doc/design_review.rst), and mutants and coverage were run again on them (doc/verification.rst). Release 1.2 adds a third (88ff858, 58b33d8): registers that load on an event are clocked only on it, from R12's power breakdown (runs/r12_power_breakdown.rst), where they were clocked on 75 to 100% of cycles and changed on 0 to 0.6% of them. It was reviewed in the same way, and mutants and coverage were run again. Release 2.0 makes a fourth change (73007d9): the chip moves from three to four trials, with TRIALS = 4, ERASURES reset 0xC840 (0, 4, 8 and 12 erasures) and TRIAL_ENABLE reset 0xF, and the outline grows to a 1,911 x 2,302 um die around a 1,170.72 x 1,561.14 um core, which flow/size_floorplan.py gives at 52% for the four-trial netlist. The reason is the one target that release 1.2 misses. On R15's extracted database one trial alone draws 0.575 (trial 0) and 0.615 (trial 2 at 12 erasures) of full load against 0.50 (runs/r15_signoff.rst). With K trials that ratio is (S + T) / (S + the sum of the K trials), and R15 measured the part that does not scale with the trials, S, at 10.4 to 10.7 mW against 4.3 to 5.1 mW for one trial. At three trials the limit needs S at about 4.8 mW, below what the symbol-rate work alone draws. A four-trial build of the release 1.2 RTL gave 0.482 and 0.516 at the tree stage (runs/t4_sizing.rst), and four trials are the specification's planned size. The rest of the pipeline already follows TRIALS, so the package is the only RTL file that changed. Release 2.0 makes a fifth change (7bb346d, 5a50320), for four faults that the interface specification's rules showed at the pads of the four-trial chip, each now caught by the chip testbench (5b7067a). The output stage read only 24 words ahead of the tx pins, so at 10 ns codewords of 226 to 239 symbols sent at the least legal spacing could be abandoned. Its skid buffer now holds 32 words. Pipeline control held K starts 266 core cycles apart for every n, more than 226 rx cycles at 8.84 ns, so K stages drifted late. They now follow max(160, n + 12). The link counters missed codewords discarded by a reset made while rx_clk was stopped, and the tx pads and the counters' event flops were cleared at a core_clk edge. The counters now take the rx datapath reset itself through a synchronizer, and those flops sit on the pad reset and clear at the next rx_clk edge. The schedule proof (model/schedule.py) reads the read-ahead and the K spacing from the RTL. The fifth change has had no review of its own, and mutants and coverage were run again on it (doc/verification.rst). The synthesis script changed once after the freeze without an RTL change (8742e39): arrays are mapped to one register per element and the key equation flops are kept apart, so that sign-off's rtl check can pair every register with the RTL (runs/r10_signoff.rst).
+The RTL was frozen at commit c6e7bca. A later RTL change needs a reason from a report, a review or a failing test. Five came after the freeze: the CODE_LENGTH acknowledge (3acc6ca), write gating of the sorter, the skid buffer and the release stamps (145a20f), clocking on events for registers that load on an event (88ff858, 58b33d8), four trials on a larger outline (73007d9), and the four port-level mends of release 2.0 (7bb346d, 5a50320). The RTL freeze section of runs/README.rst gives each with its reason. The first three were reviewed (doc/design_review.rst), and mutants and coverage were run again after each (doc/verification.rst). The synthesis script changed once after the freeze without an RTL change (8742e39), so that sign-off's rtl check can pair every register with the RTL (runs/r10_signoff.rst).
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Every figure is release 2.0's four-trial chip, from run R17 at commit 716f88c's 
 
 ## Tools
 
-The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, the IHP SG13G2 kit in $PDK_ROOT, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/gomelo.toml` counts as signed off.
+The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, the IHP SG13G2 kit in $PDK_ROOT, and the installed `signoff` command, which is the project's sign-off. The design is signed off only when `signoff run signoff/gomelo.toml` gives `SIGNOFF PASS` and the project's own checks (`make own-checks`) pass as well.
 
 ## Commands
 
