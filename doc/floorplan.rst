@@ -32,7 +32,7 @@ The core is sized from the synthesized netlist, counted as it stands after the f
 
 The core width is rounded to the 0.48 um site and the height to the 3.78 um row. Its lower-left corner, (370.08, 366.66), lies on the row grid of the die so that tracks and rows line up.
 
-A pad row is 320 um deep: 180 um of pad, a 70 um bond pad and 70 um to the seal ring. On rows of 14 and 18 pads of 80 um each, plus 40 um for the I/O fillers that supply pads need beside their neighbours, the pads alone would allow 1,800 x 2,120 um. The core and its ring need more, so the die is the core plus 320 um of pad row and 50 um for the core ring on each side. The core ring itself takes 28 um (two 10 um rings, 3 um apart, 5 um from the core), and the rest is room for the joints between pads and ring.
+A pad row is 320 um deep: 180 um of pad, a 70 um bond pad and 70 um to the seal ring. On rows of 14 and 18 pads of 80 um each, plus 40 um for the I/O fillers that supply pads need beside their neighbours, the pads alone would allow 1,800 x 2,120 um. The core and its ring need more, so the die is the core plus 320 um of pad row and 50 um for the core ring on each side. The core ring itself takes 30 um (two 10 um rings, 5 um apart, 5 um from the core), and the rest is room for the joints between pads and ring.
 
 The plan assumed 470,000 um2 of cells at four trials, about 5,000 cells a trial. A trial takes about 8,800 cells once placed, and the four-trial netlist needs 682,920 um2 scan-mapped, 45% more than the plan, so the die is larger than the plan's 1,800 x 2,120 um. Releases 1.0 to 1.2 had three trials in a 1,831 x 2,196 um die with a 1,090.56 x 1,455.30 um core. The specification's die-area goal of 4,440,000 um2 leaves about 2% of cell area for later power changes over the 4,399,122 um2 of this die.
 
@@ -130,7 +130,7 @@ The core grid is one mesh, joined to the pads through the ring:
      - Pitch
    * - core ring, VDD and VSS
      - TopMetal1 and TopMetal2
-     - 10 um, 3 um apart
+     - 10 um, 5 um apart
      - 5 um outside the core
    * - rails
      - Metal1
@@ -149,7 +149,7 @@ The core grid is one mesh, joined to the pads through the ring:
      - 2.0 um
      - 20 um per net
 
-The ring is joined to the supply pins of every pad, and the core VDD and VSS pads feed the pad rails. TopMetal1 straps stay narrow because signals route between them. The bank grid crosses the Metal4 supply pins of each macro (VDD!, VDDARRAY! and VSS!) and is joined to the TopMetal1 straps above it.
+The two rings are 5 um apart because the VDD and VSS rings run side by side on TopMetal2, 10 um wide, and the kit's recommended rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50.0 um. The ring is joined to the supply pins of every pad, and the core VDD and VSS pads feed the pad rails. TopMetal1 straps stay narrow because signals route between them. The bank grid crosses the Metal4 supply pins of each macro (VDD!, VDDARRAY! and VSS!) and is joined to the TopMetal1 straps above it.
 
 As a first estimate of the static drop we treat the straps as sheets. TopMetal2 at 6 um in 75.6 um is 0.18 ohm per square toward the east and west ring, TopMetal1 at 2.2 um in 75.6 um is 0.72 ohm per square toward the north and south ring, and together they give about 0.015 ohm from the ring to the middle of the core. The ring between two pads of one net (about 880 um of TopMetal1 and TopMetal2 side by side) adds about 0.016 ohm. The limit of 1.6% at full load is 19 mV at 1.2 V, which this grid meets up to about 0.6 A. The sign-off drop analysis, fed only at the pads, gives the real figure.
 

@@ -14,9 +14,12 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring on both top metals, fed by the twelve core supply pads
+# Core ring on both top metals, fed by the twelve core supply pads. The VDD
+# and VSS rings are 10 um wide and run side by side around the whole core, so
+# the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than
+# 5.0 um over a run of more than 50.0 um) sets their spacing, on both layers.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads
 
 # Rails and straps. TopMetal1 straps are kept narrow because signals route
