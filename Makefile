@@ -33,7 +33,12 @@ signoff-ci:
 signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff-early -j $(THREADS)
 
-ci: model-test schedule signoff-ci flow-place signoff-early check-floorplan
+ci: model-test schedule topmetal2-space-test signoff-ci flow-place signoff-early check-floorplan
+
+# The TopMetal2 space check (TM2.bR) on small layouts that it must pass or fail
+.PHONY: topmetal2-space-test
+topmetal2-space-test:
+	$(PYTHON) scripts/topmetal2_space_test.py --work $(BUILD)/topmetal2-space-test
 
 # The chip as signed off: the routed database after the scripted ECO stage
 FINAL_RESULTS = $(ECO_RESULTS)
@@ -64,14 +69,16 @@ signoff: $(FINISHED_GDS)
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-# Every own check runs on the final database as it stands, and the target fails
+# Every own check runs on the final database (the TopMetal2 space check on the
+# finished GDS) as it stands, and the target fails
 # at the end if any of them failed
 OWN_CHECKS = \
   "scripts/scan_shift.sh $(FINAL_NETLIST)" \
   "scripts/four_state_reset.sh $(FINAL_NETLIST)" \
   "$(PYTHON) scripts/gated_flops.py $(FINAL_NETLIST) --top gomelo_chip" \
   "scripts/power_ratios.sh $(FINAL_ODB)" \
-  "openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb"
+  "openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb" \
+  "$(PYTHON) scripts/topmetal2_space.py $(FINISHED_GDS) --markers $(BUILD)/topmetal2_space.lyrdb"
 
 own-checks:
 	@failed=0; \

@@ -50,7 +50,7 @@ Every figure is release 2.0's four-trial chip, from run R17 at commit 716f88c's 
 | tests/cases/ | generated vector files of the testbench |
 | constraints/ | SDC by mode: func, mbist, shift |
 | flow/ | ORFS configuration and the project's floorplan, pad, macro, grid, scan and clock-tree hooks |
-| scripts/ | the project's own checks: floorplan, gated flops, four-state reset, scan shift, power ratios |
+| scripts/ | the project's own checks: floorplan, gated flops, four-state reset, scan shift, power ratios, TopMetal2 space beside wide lines |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | doc/ | specification, interface, floorplan, verification, model, design review, integration notes, hand-off views, release note |
 | runs/ | run table, run records, layout picture |
@@ -63,12 +63,12 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, schedule proof, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and placement, `signoff run --early` on the placed database, floorplan checks |
+| `make ci` | the test command of CI: model self-test, schedule proof, self-test of the TopMetal2 space check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and placement, `signoff run --early` on the placed database, floorplan checks |
 | `make bench` | every run of the chip testbench on the RTL with Verilator: the twelve runs of sign-off and the eight single-trial runs of the power measurement |
 | `make cases` | regenerates tests/cases from the model |
 | `make flow-place`, `make flow-grt`, `make flow-route`, `make flow-final`, `make flow-eco` | the physical flow up to each stage, under build/flow; flow-eco is the scripted ECO on the routed database |
 | `make signoff` | the full rebuild to GDS through the ECO stage, seal ring and fill, the sign-off run, the project's own checks, then the hand-off views; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, and the clock report |
+| `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, the clock report, and the TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR) on the finished GDS |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
 CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 716f88c, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 1,006 s with THREADS=4 while other runs shared the machine. Its signoff-ci ends in SIGNOFF PARTIAL with every check it runs passed, mutants included, and the placed database came out byte-identical to run R17's.
