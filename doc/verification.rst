@@ -157,6 +157,8 @@ Checks outside the testbench
 
 The specification requires that no SRAM is enabled while idle, and the macro wrappers must hold A_MEN low around changes of A_BIST_EN. The testbench cannot see inside the design, so these are assertions in the SRAM wrappers of the RTL. A failed assertion fails the run it occurs in, the idle and mbist runs in particular. Sign-off measures the power of the workload run. The idle and one-trial ratios come from scripts/power_ratios.sh, which runs the idle, trial3_alone_workload, trial2_alone_workload and workload runs on a netlist and reads their activity into OpenROAD with the parasitics. The two one-trial runs are those that bounded every trial alone at the tree stage of run T5 (specification, Clock gating and power). Both are held to the one-trial limit, and the script also counts A_MEN activity of every macro in the idle run. With --runs "trial0_alone trial0_alone_workload ..." it measures the listed runs in place of these two, holds each to the one-trial limit and prints its ratio in the table, and workload and idle are always run. A run that fails or cannot run fails the script. The gate-level bench is built from the netlist, the cell models and the two bench files, and imports nothing from rtl/. Scan shift and the four-state reset check are separate scripts.
 
+scripts/topmetal2_space.py holds the finished GDS to the kit's recommended TopMetal2 rule TM2.bR: beside a TopMetal2 line wider than 5.0 um, over a parallel run of more than 50.0 um, the space is at least 5.0 um. It finds every TopMetal2 space under 5.0 um with a projection above 50.0 um, on all of TopMetal2 of the whole hierarchy, flat and merged, and counts one as a violation when its gap runs for more than 50.0 um along a wide part (what survives shrinking by 2.5 um and growing back). TopMetal2 inside an inductor mark is left out, as in the kit's deck. The check is one of make own-checks and writes its markers to build/topmetal2_space.lyrdb. The kit's own deck, as installed and with its recommended rules on, measures the rule as a separation between TopMetal2 and its wide parts, and that separation reports nothing between two wide lines that lie side by side. Its topmetal2 table passed the routed GDS of release 2.0's files with no TM2.bR marker, while this check finds the two places where the 10 um VDD and VSS rings ran 3 um apart, at (955.44, 350.16) and (955.44, 1,944.30) um (run R20, in the R19 record). make ci runs scripts/topmetal2_space_test.py, which writes 11 small layouts and expects the check to fail on five of them (two 10 um lines 3 um apart, a 10 um line beside a 3 um line, two 6 um straps 4 um apart, two vertical 10 um lines 4.9 um apart, and a line that is wide for 60 of its 100 um run) and pass on six (5 um apart, two 4 um lines, a 40 um run, two lines exactly 5.0 um wide, a line wide for 30 of its 100 um run, and two 10 um lines 3 um apart inside an inductor mark), and to fail on a missing GDS and a missing top cell. Scratch copies of the check with a space of 4.0 um, with the whole layer taken as wide, with any touch of a wide part counted, and with the inductor marks kept in each failed the self-test.
+
 Mutants and coverage
 --------------------
 
