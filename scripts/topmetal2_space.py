@@ -23,6 +23,7 @@ import argparse
 import sys
 
 import klayout.db as db
+import klayout.rdb as rdb
 
 SPACE = 5.0        # um, the rule's space
 WIDTH = 5.0        # um, a line wider than this is wide
@@ -95,13 +96,15 @@ def main():
               f"space {distance:.2f} um over {run_length:.2f} um")
 
     if args.markers:
-        report = db.ReportDatabase("topmetal2 space")
+        report = rdb.ReportDatabase("topmetal2 space")
         cell = report.create_cell(args.top)
         category = report.create_category("TM2.bR")
         category.description = (f"Min. space beside a TopMetal2 line wider than {WIDTH} um "
                                  f"over a run of more than {RUN} um is {SPACE} um")
         for pair in violations:
-            report.create_item(cell.rdb_id(), category.rdb_id(), pair.to_dtype(dbu))
+            item = report.create_item(cell, category)
+            item.add_value(pair.to_dtype(dbu))
+        report.top_cell_name = args.top
         report.save(args.markers)
 
     if violations:

@@ -63,7 +63,8 @@ def main():
     for number, (name, boxes, bad) in enumerate(CASES):
         gds = work / f"case{number}.gds"
         write(gds, boxes)
-        result = subprocess.run([sys.executable, str(CHECK), str(gds)], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, str(CHECK), str(gds), "--markers", str(gds.with_suffix(".lyrdb"))],
+                                capture_output=True, text=True)
         verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "(no output)"
         failed = result.returncode != 0 and verdict.startswith("topmetal2 space: FAIL")
         passed = result.returncode == 0 and verdict.startswith("topmetal2 space: PASS")
