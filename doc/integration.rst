@@ -3,7 +3,7 @@ Integration notes
 
 Gomelo-RSD is a complete chip of 1,911 x 2,302 um in IHP SG13G2, with one ring of 64 pads and a 70 um bond pad on the outside of each. Codewords arrive from the demodulator FPGA on the west side and leave for the frame processor on the east side. Clock, reset and SPI enter from the north, and the test pins are on the south. The interface specification defines the ports and registers, and here we add what the package, the board and chip integration need to build the chip into a system.
 
-The layout, timing, power and test figures come from run R17, the closing run of release 2.0 (runs/r17_signoff.rst), unless a figure names another source. Sign-off of R17 gives SIGNOFF PASS, with all 29 checks of sign-off passed. One of the project's own targets, the one-trial power ratio, is missed, so release 2.0 is not signed off, and the miss is listed at the end. The hand-off views of R17 are described in runs/r17_views.rst.
+The layout, timing, power and test figures come from run R19 (runs/r19_signoff.rst), unless a figure names another source. R19 is release 2.0 with its core ring mended: the VDD and VSS rings are 5 um apart, as the kit's recommended rule TM2.bR asks, where release 2.0's run R17 had them 3 um apart. Sign-off of R19 gives SIGNOFF PASS, with all 28 checks that it ran passed, and its lock check passes on its own. One of the project's own targets, the one-trial power ratio, is missed, so the chip is not signed off, and the miss is listed at the end. The hand-off views of R19 were written by make signoff from its build folder; runs/r17_views.rst describes the views and how they are read back.
 
 Clocks
 ------
@@ -41,7 +41,7 @@ The three input clocks are asynchronous to each other, and the chip makes no ass
 
 core_clk must run for any register access, because the register file and the MBIST controller are in the core domain. rx_clk may stop, and tx_clk stops with it. The interface specification says what happens to a codeword that is leaving at that moment.
 
-tx_clk is rx_clk taken through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads. In R17's sign-off timing, tx_clk rises at its pin 2.36 to 2.64 ns (fast corner), 3.45 to 3.86 ns (typical) and 5.67 to 6.34 ns (slow) after the rx_clk edge, with 10 pF on tx_clk. These delays include that of the sg13g2_buf_4 which models the board's rx_clk driver. Each range runs from the early to the late delay with the 5% derates of sign-off.
+tx_clk is rx_clk taken through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads. In R19's sign-off timing, tx_clk rises at its pin 2.36 to 2.64 ns (fast corner), 3.45 to 3.86 ns (typical) and 5.68 to 6.35 ns (slow) after the rx_clk edge, with 10 pF on tx_clk. These delays include that of the sg13g2_buf_4 which models the board's rx_clk driver. Each range runs from the early to the late delay with the 5% derates of sign-off.
 
 Resets
 ------
@@ -87,39 +87,39 @@ The board times each port against its own clock at the chip's pins. The budgets 
    * - Ports
      - Reference at the pins
      - Budget
-     - R17 sign-off
+     - R19 sign-off, or scripts/port_slack.tcl where named
    * - rx_valid, rx_sof, rx_data[7:0], rx_rel[2:0]
      - rising rx_clk
      - each input changes no earlier than a rising edge and settles at most 4.5 ns after it, for the next edge to sample
-     - setup slack 1.51 ns (slow), hold slack +0.36 ns (slow), +0.22 ns (typical), +0.14 ns (fast)
+     - setup slack 1.51 ns (slow), hold slack +0.336 ns (slow), +0.207 ns (typical), +0.128 ns (fast, hold from scripts/port_slack.tcl)
    * - tx_valid, tx_sof, tx_data[7:0], tx_fail
      - rising tx_clk
      - each output changes no earlier than the tx_clk edge that launches it and settles at least 4.0 ns before the next one, which the frame processor samples
-     - setup slack 0.844 ns (slow), 2.307 ns (typical), 3.107 ns (fast), hold slack +0.880 ns (slow), +0.344 ns (typical), +0.101 ns (fast)
+     - setup slack 0.856 ns (slow), 2.313 ns (typical), 3.111 ns (fast), hold slack +0.861 ns (slow), +0.334 ns (typical), +0.095 ns (fast)
    * - spi_mosi
      - falling spi_sck
      - changes no earlier than a falling edge and settles at most 20 ns after it, 5 ns before the rising edge that samples it
-     - setup slack 2.47 ns (slow), hold slack +25.12 ns (fast, from scripts/port_slack.tcl, below)
+     - setup slack 2.48 ns (slow), hold slack +25.12 ns (fast, from scripts/port_slack.tcl, below)
    * - spi_csn
      - rising spi_sck
      - falls at least 20 ns before the first rising edge of a frame
-     - recovery slack 16.9 ns (slow), removal slack +0.23 ns (fast)
+     - recovery slack 16.9 ns (slow, scripts/port_slack.tcl), removal slack +0.23 ns (fast)
    * - spi_miso
      - rising spi_sck
      - changes no earlier than a rising edge and settles at least 20 ns before the next one
-     - setup slack 22.6 ns (slow), hold slack +1.96 ns (fast)
+     - setup slack 22.6 ns (slow), hold slack +1.95 ns (fast, scripts/port_slack.tcl)
    * - rst_n
      - none (asynchronous)
      - only its wire delay is bounded, 7.5 ns
-     - met, recovery slack 4.94 ns (slow)
+     - met, recovery slack 4.92 ns (slow, scripts/port_slack.tcl)
    * - test_mode, scan_en
      - none
      - held at 0 in functional use
      -
 
-Each tx output passes through a delay cell (sg13g2_dlygate4sd3_1) in front of its pad, which holds it after the tx_clk edge. At the fast corner the earliest of them, tx_data[1], changes about 112 ps after tx_clk rises at the pins in R17. After the 50 ps of hold uncertainty and the 39 ps that sign-off credits back for the clock path that both edges share, that leaves +0.101 ns of hold slack. A frame processor that needs a longer hold time at its pins must get it from the board (for example a tx_clk trace a little shorter than the data traces).
+Each tx output passes through a delay cell (sg13g2_dlygate4sd3_1) in front of its pad, which holds it after the tx_clk edge. At the fast corner the earliest of them, tx_data[1], changes about 106 ps after tx_clk rises at the pins in R19. After the 50 ps of hold uncertainty and the 39 ps that sign-off credits back for the clock path that both edges share, that leaves +0.095 ns of hold slack. A frame processor that needs a longer hold time at its pins must get it from the board (for example a tx_clk trace a little shorter than the data traces).
 
-A mode 0 SPI master changes MOSI after the falling spi_sck edge, so the MOSI budget counts from that edge. Sign-off of R17 times spi_mosi with this budget, and scripts/port_slack.tcl times it on R17's final database as well, in one OpenROAD session per corner. Each session reads the func constraints, sign-off's extracted parasitics of that corner and the kit's Liberty views of the cells, pads and SRAMs, and it times with propagated clocks and on-chip variation as sign-off does. The script takes the corner, the database and the SPEF from the variables CORNER, ODB and SPEF, and the port from PORT (spi_mosi by default).
+A mode 0 SPI master changes MOSI after the falling spi_sck edge, so the MOSI budget counts from that edge. Sign-off of R19 times spi_mosi with this budget, and scripts/port_slack.tcl times it on R19's final database as well, in one OpenROAD session per corner. Each session reads the func constraints, sign-off's extracted parasitics of that corner and the kit's Liberty views of the cells, pads and SRAMs, and it times with propagated clocks and on-chip variation as sign-off does. The script takes the corner, the database and the SPEF from the variables CORNER, ODB and SPEF, and the port from PORT (spi_mosi by default).
 
 .. list-table::
    :header-rows: 1
@@ -128,16 +128,16 @@ A mode 0 SPI master changes MOSI after the falling spi_sck edge, so the MOSI bud
      - Setup slack
      - Hold slack
    * - slow
-     - +2.449 ns
-     - +25.348 ns
+     - +2.456 ns
+     - +25.342 ns
    * - typical
-     - +3.034 ns
-     - +25.198 ns
+     - +3.038 ns
+     - +25.195 ns
    * - fast
-     - +3.372 ns
-     - +25.120 ns
+     - +3.375 ns
+     - +25.118 ns
 
-The worst setup path ends at u_core.u_spi.shift_in[0] at every corner, and the worst hold path at u_core.u_spi.request_data[0] (slow and typical) or u_core.u_spi.request_address[0] (fast). Both pass through the pad and a hold delay cell (hold24772, sg13g2_dlygate4sd3_1, 0.78 ns on the setup path at the slow corner). At the slow corner the chip needs MOSI at its pin 2.55 ns before the rising edge, so a master that meets the 20 ns budget at a 50% duty cycle is inside what R17 shows. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) rather than the kit's (0.1.4), and its own setup slacks on spi_mosi are 12 to 19 ps larger (+2.468, +3.048 and +3.384 ns).
+The worst setup path ends at u_core.u_spi.shift_in[0] at every corner, and the worst hold path at u_core.u_spi.shift_in[0] (slow) or u_core.u_spi.request_address[0] (typical and fast). Both pass through the pad and a hold delay cell (hold24772, sg13g2_dlygate4sd3_1, 0.78 ns on the setup path at the slow corner). At the slow corner the chip needs MOSI at its pin 2.54 ns before the rising edge, so a master that meets the 20 ns budget at a 50% duty cycle is inside what R19 shows. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) rather than the kit's (0.1.4), and its own setup slacks on spi_mosi are 11 to 20 ps larger (+2.476, +3.053 and +3.386 ns). The other figures that the port table takes from scripts/port_slack.tcl rest on the kit's Liberty in the same way.
 
 Supplies and IR drop
 --------------------
@@ -168,9 +168,9 @@ Supplies and IR drop
 
 The six core VDD and six core VSS pads are spread over all four sides and join a core ring on TopMetal1 and TopMetal2 around the core. The I/O supplies run in the pad ring, joined by abutment. The drop figure below assumes that all six VDD and all six VSS pads are bonded.
 
-Sign-off of R17 gives 68.0 mW in total at the typical corner on the full-load workload, 34.8 mW of it in the pad cells with their 10 pF loads and 4.4 mW in the SRAMs. The SRAM figure rests on the kit's Liberty views and is an estimate. Sign-off does not split the power by supply net, so no current per pad is given.
+Sign-off of R19 gives 68.0 mW in total at the typical corner on the full-load workload, 34.8 mW of it in the pad cells with their 10 pF loads and 4.4 mW in the SRAMs. The SRAM figure rests on the kit's Liberty views and is an estimate. Sign-off does not split the power by supply net, so no current per pad is given.
 
-Sign-off's static IR check on R17 gives 3.66 mV (0.31%) on VDD and 3.81 mV (0.32%) on VSS at the full-load workload, against the specification's limit of 2% at 1.25 times full load, which is 1.6% at the workload. The analysis feeds each net only at the TopMetal2 pin shapes of its six pads, with ideal supplies there, and leaves out the pads' own current. IOVDD and IOVSS were not analysed. The figure covers the die from the pads inward, so the package, the bond wires and the board need their own share of the supply budget, since their drops add to the die's.
+Sign-off's static IR check on R19 gives 3.68 mV (0.31%) on VDD and 3.81 mV (0.32%) on VSS at the full-load workload, against the specification's limit of 2% at 1.25 times full load, which is 1.6% at the workload. The analysis feeds each net only at the TopMetal2 pin shapes of its six pads, with ideal supplies there, and leaves out the pads' own current. IOVDD and IOVSS were not analysed. The figure covers the die from the pads inward, so the package, the bond wires and the board need their own share of the supply budget, since their drops add to the die's.
 
 Monitor keep-out
 ----------------
@@ -192,14 +192,14 @@ A 350 um square at the north-east corner of the core is left empty for the tempe
 
 Coordinates are from the lower-left corner of the die. The square's east edge is 370.20 um and its north edge 374.20 um from the die edges.
 
-The floorplan puts a hard placement blockage and a routing obstruction on every routing layer from Metal1 to TopMetal2 over the square, and no rows in it. The floorplan check (scripts/check_floorplan.py) found the following on R17's final database:
+The floorplan puts a hard placement blockage and a routing obstruction on every routing layer from Metal1 to TopMetal2 over the square, and no rows in it. The floorplan check (scripts/check_floorplan.py) found the following on R19's final database:
 
 * no instance overlaps the square, which covers logic, tap, fill and antenna cells,
 * no routed wire of a signal net and no shape of a supply net (straps, rails, rings) overlaps it,
 * no row overlaps it,
 * the placement blockage and the obstructions on every routing layer are present.
 
-When the GDS is finished (scripts/finish_gds.py), the script stops if any shape of the routed GDS other than the die outline lies in the square, and it keeps the density fill out of the square and out of a margin of one fill spacing around it. The filled GDS is not searched again. Sign-off DRC, the density rules included, passed on R17's filled GDS with the square empty.
+When the GDS is finished (scripts/finish_gds.py), the script stops if any shape of the routed GDS other than the die outline lies in the square, and it keeps the density fill out of the square and out of a margin of one fill spacing around it. The filled GDS is not searched again. Sign-off DRC, the density rules included, passed on R19's filled GDS with the square empty.
 
 The core ring, 5 um outside the core on TopMetal1 and TopMetal2, passes north and east of the square and is the nearest supply. The TopMetal1 straps of the grid stop at the square's south edge and the TopMetal2 straps at its west edge. Only supply pads face the square (pads 10 to 14 on the north side and 15 to 19 on the east side). The chip gives the monitor no connection, and its supply and signal wiring is added at assembly.
 
@@ -211,16 +211,16 @@ Layers
 
    * - Layer
      - Use
-     - Signal wiring in R17
+     - Signal wiring in R19
    * - Metal1
      - cell pins and the rails of the rows
      - 0 mm
    * - Metal2 to Metal5
      - signals, Metal5 also the bank straps of the grid
-     - 665.4, 768.7, 683.0 and 226.9 mm
+     - 665.1, 769.2, 682.8 and 227.3 mm
    * - TopMetal1
      - signals between the vertical straps, vertical straps, core ring
-     - 29.3 mm
+     - 29.6 mm
    * - TopMetal2
      - power only: horizontal straps, core ring, supply pins
      - none
@@ -267,7 +267,7 @@ With scan_en high every clock gate is transparent, so every flop is clocked in s
 
 A capture is one rising edge with scan_en low, after which scan_en goes high again for the unload. The clock gates then follow their functional enables, which come from scan flops, so the ATPG model must include the gate cells (sg13g2_slgcp_1). Capture has no timing mode of its own in the constraints, and no capture has been simulated. The paths between the three clock domains have no hold check in any mode. A capture that pulses two domains together may therefore take unreliable values across the crossings, and the pattern generator should pulse one clock per capture or treat flops that capture from another domain as unknown. The SRAM outputs reach the capture registers in the chains and are unknown to ATPG unless the macros are modelled. No patterns and no fault coverage have been produced.
 
-Where a chain passes from one clock to another it goes through a lockup latch (sg13g2_dllrq_1), which is clocked by the launching flop's clock and passes the bit while that clock is low. R17 has seven of them, and chain 2 has none. The tables below are generated by scripts/scan_report.py from R17's final database and the chain listing that the stitch wrote. The script traces each chain in the netlist from the scan_in pad through the scan inputs and outputs of the flops and latches (and any buffer or delay cell that repair put in between) to the scan_out pad, and it fails when the trace and the listing differ in order, clock or length, when a clock change has no latch, or when a scan flop is left out. The clock is named by its pin.
+Where a chain passes from one clock to another it goes through a lockup latch (sg13g2_dllrq_1), which is clocked by the launching flop's clock and passes the bit while that clock is low. R19 has seven of them, and chain 2 has none. The tables below are generated by scripts/scan_report.py from R19's final database and the chain listing that the stitch wrote. The script traces each chain in the netlist from the scan_in pad through the scan inputs and outputs of the flops and latches (and any buffer or delay cell that repair put in between) to the scan_out pad, and it fails when the trace and the listing differ in order, clock or length, when a clock change has no latch, or when a scan flop is left out. The clock is named by its pin.
 
 .. Generated by scripts/scan_report.py from 6_final.odb and scan_chains.tsv
 
@@ -299,7 +299,7 @@ The full flop order, one line per flop in shift order from scan_in with its posi
 
 The instance names are those of the database. In the Verilog netlist they appear as escaped identifiers, without the backslashes before the brackets.
 
-The evidence is the scan shift simulation (scripts/scan_shift.sh) of R17's final netlist in Icarus. It shifts a pattern and a walking one through all four chains at 25 MHz, with test_mode and scan_en high and the three clock pins driven together, and measures each chain's length at scan_out. The check ran inside R17's ``make signoff`` with the chain listing beside the netlist, and it passed with the four lengths above in 1,496 shift cycles. The shift mode is also timed in R17's sign-off at all three corners, with at least 3.49 ns of setup and recovery slack at the slow corner and at least +0.010 ns of hold slack at the fast corner (+0.101 ns on the tx outputs), as in the functional mode. The four-state reset check of R17 shows every control output, scan_out included, known after reset.
+The evidence is the scan shift simulation (scripts/scan_shift.sh) of R19's final netlist in Icarus. It shifts a pattern and a walking one through all four chains at 25 MHz, with test_mode and scan_en high and the three clock pins driven together, and measures each chain's length at scan_out. The check ran inside R19's ``make signoff`` with the chain listing beside the netlist, and it passed with the four lengths above in 1,496 shift cycles. The shift mode is also timed in R19's sign-off at all three corners, with at least 3.51 ns of setup and recovery slack at the slow corner and at least +0.015 ns of hold slack at the fast corner (+0.095 ns on the tx outputs), as in the functional mode. The four-state reset check of R19 shows every control output, scan_out included, known after reset.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -331,14 +331,14 @@ A macro's bit is set by any mismatch during the run. The failing address and bit
 
 A run takes 2,571 core cycles from the start pulse to the release of the datapath, 19.3 us at 133 MHz. The march itself is 10 operations at each of 256 addresses, 2,560 cycles, and the rest is the hand-over of the macros to their BIST ports with idle cycles on both sides. The SPI write reaches the controller a few core cycles after its last data edge. Polling MBIST about 25 us after the write, or until BUSY clears, is therefore enough.
 
-The evidence is the testbench's mbist run on R17's final netlist in the gate-level simulation of sign-off, which passed from three random starts and from all ones, as every bench run did there on the synthesized and the final netlist (gatesim, 24 of 24 items). The mbist run starts MBIST over SPI while one codeword leaves, one waits and one arrives, and it checks BUSY and STATUS during the run, DONE alone at the end, DISCARDED, that a codeword sent during the run is ignored, and that decoding resumes after the next rx_sof. The SRAMs there are the kit's behavioural models, which never fail, so the failure report has been exercised only on the RTL. The unit bench of the MBIST controller injects a stuck-at-one bit in recv_bank2, a stuck-at-zero bit in error_bank1 and an address alias in recv_bank4, and it reads the macro bits 0x04, 0x80 and 0x10 for them. The run time of 2,571 cycles is from that bench.
+The evidence is the testbench's mbist run on R19's final netlist in the gate-level simulation of sign-off, which passed from three random starts and from all ones, as every bench run did there on the synthesized and the final netlist (gatesim, 24 of 24 items). The mbist run starts MBIST over SPI while one codeword leaves, one waits and one arrives, and it checks BUSY and STATUS during the run, DONE alone at the end, DISCARDED, that a codeword sent during the run is ignored, and that decoding resumes after the next rx_sof. The SRAMs there are the kit's behavioural models, which never fail, so the failure report has been exercised only on the RTL. The unit bench of the MBIST controller injects a stuck-at-one bit in recv_bank2, a stuck-at-zero bit in error_bank1 and an address alias in recv_bank4, and it reads the macro bits 0x04, 0x80 and 0x10 for them. The run time of 2,571 cycles is from that bench.
 
 Pad order
 ---------
 
 Pads are numbered clockwise as seen from above the die, starting with pad 1, the west-most pad of the north row. The north row is numbered from west to east (1 to 14), the east row from north to south (15 to 32), the south row from east to west (33 to 46) and the west row from south to north (47 to 64). The package's pin numbers follow from the bonding diagram, which is not part of this repository.
 
-The table is generated by scripts/pad_order.py from R17's final database and flow/pads.tsv. The script reads each pad cell and its bond pad from the database and names the pad by the port whose pin shape lies on that bond pad. The coordinates are the centre of the bondpad_70x70 instance, in um from the lower-left corner of the die. The script fails if a pad of the table is missing from the database, if the database holds a pad that the table lacks, if a pad is on another side or out of its order, if a pad has no bond pad or its bond pad carries another net, or if a port reaches no pad.
+The table is generated by scripts/pad_order.py from R19's final database and flow/pads.tsv. The script reads each pad cell and its bond pad from the database and names the pad by the port whose pin shape lies on that bond pad. The coordinates are the centre of the bondpad_70x70 instance, in um from the lower-left corner of the die. The script fails if a pad of the table is missing from the database, if the database holds a pad that the table lacks, if a pad is on another side or out of its order, if a pad has no bond pad or its bond pad carries another net, or if a port reaches no pad.
 
 .. Generated by scripts/pad_order.py from 6_final.odb and flow/pads.tsv
 
@@ -414,21 +414,21 @@ Pad  Name         Side   Function     Direction  Cell                 Bond pad x
 Known misses
 ------------
 
-R17 ends in SIGNOFF PASS, with all 29 checks of sign-off passed (frozen, rebuilt, levels, faults and record are not applicable), and ``signoff run --release`` on it gives SIGNOFF PASS with 30 passed. Of the project's own checks only the one-trial power ratio fails, and it is listed in signoff/pending. Release 2.0 is therefore not signed off, and ``make signoff`` ends with an error after it has built and read back the hand-off views.
+R19 ends in SIGNOFF PASS, with all 28 checks that sign-off ran there passed (lock, frozen, rebuilt, levels, faults and record are not applicable in its clone), and the lock check passes on its own. Of the project's own checks only the one-trial power ratio fails, and it is listed in signoff/pending. The chip is therefore not signed off, and ``make signoff`` ends with an error after it has built and read back the hand-off views.
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
-     - R17 figure
+     - R19 figure
      - What it means for integration
    * - one-trial power
-     - 0.534 of full load with trial 3 alone and 0.529 with trial 2 alone on the full-load words, against 0.50 (standard cells, 17.315 and 17.174 mW against 32.436 mW, typical corner, extracted parasitics). Idle is 0.080 (limit 0.15).
+     - 0.534 of full load with trial 3 alone and 0.529 with trial 2 alone on the full-load words, against 0.50 (standard cells, 17.324 and 17.183 mW against 32.459 mW, typical corner, extracted parasitics). Idle is 0.080 (limit 0.15).
      - none for the board, since the full-load power above is not affected
 
-Sign-off's notes on R17 say what its passes leave out. The rtl and equiv checks compare with scan_en and test_mode at 0 and leave the four scan outputs out. Within that, the rtl check proves every output, register and macro input of the final netlist equal to the RTL, except 2 of its 18,456 compare points (root_found of the Chien-Forney stage in trials 0 and 3), which rest on 20,000 random cycles. DRC and LVS take the SRAMs, the pad cells and the pad fillers as the kit's black boxes, and DRC does not count 838 markers inside the pad cells, where a bond pad meets its I/O cell. The power figure takes its activity from a simulation without cell delays, so glitch power is left out.
+Sign-off's notes on R19 say what its passes leave out. The rtl and equiv checks compare with scan_en and test_mode at 0 and leave the four scan outputs out. Within that, the rtl check proves every output, register and macro input of the final netlist equal to the RTL, except 2 of its 18,456 compare points (root_found of the Chien-Forney stage in trials 0 and 3), which rest on 20,000 random cycles. DRC and LVS take the SRAMs, the pad cells and the pad fillers as the kit's black boxes, and DRC does not count 838 markers inside the pad cells, where a bond pad meets its I/O cell. The power figure takes its activity from a simulation without cell delays, so glitch power is left out.
 
-The end of the shortened run writes CODE_LENGTH twice while rx_clk is stopped. It passed on R17's final netlist in the gate-level simulation of sign-off from all four starts, as did the rx_stop run, which resets the datapath while rx_clk is stopped.
+The end of the shortened run writes CODE_LENGTH twice while rx_clk is stopped. It passed on R19's final netlist in the gate-level simulation of sign-off from all four starts, as did the rx_stop run, which resets the datapath while rx_clk is stopped.
 
 Timing at the SRAM pins, the SRAM power and the MBIST timing rest on the kit's Liberty views of the macros, so those figures are estimates.
 

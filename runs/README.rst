@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13, R14, R15, R16, R17). P1 to P4 are power attempts judged at the tree stage, T4 a sizing run at four trials, and T5 the first build of the four-trial RTL on main. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
+Each flow run that decided something has a record here, and each full sign-off run has one of its own (R05 sign-off, R06, R07, R08, R10, R11, R12, R13, R14, R15, R16, R17, and R19 with R20). P1 to P4 are power attempts judged at the tree stage, T4 a sizing run at four trials, and T5 the first build of the four-trial RTL on main. Figures are from the run's own reports at the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates, unless the table says otherwise. Before the clock tree the clocks are ideal, and the macros' timing rests on the kit's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +270,28 @@ Each flow run that decided something has a record here, and each full sign-off r
      - 0 router markers, DRC and LVS clean
      - 57.8% as placed
      - closing run of release 2.0 (R17 record)
+   * - R19
+     - bdd38ac
+     - make signoff from a clean checkout, GDS, sign-off, own checks, views
+     - 49,848
+     - +0.157 (sign-off)
+     - 0.00
+     - +0.015 (sign-off, fast); tx outputs +0.095 at fast
+     - 0
+     - 0 router markers, DRC and LVS clean; TopMetal2 space check 0
+     - 57.8% as placed
+     - core ring 5 um apart, for the kit's recommended rule TM2.bR (R19 record)
+   * - R20
+     - 050ead9, flow at 4 threads
+     - finished GDS, no sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - TopMetal2 space check 2 (the core ring); the kit's deck 0
+     - not read
+     - release 2.0's ring has the two TM2.bR violations, and the kit's deck does not see them (R19 record)
 
 
 RTL freeze

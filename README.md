@@ -2,11 +2,11 @@
 
 Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(255,239) outer code of satellite receivers, in IHP SG13G2. Symbols arrive from the demodulator FPGA at up to 100 Msym/s with a 3-bit reliability each. Four trial decoders erase 0, 4, 8 and 12 of the least reliable positions and decode errors and erasures at once, and the trial whose corrections carry the lowest reliability sum wins. The corrected codewords leave at a constant latency on the transmit port. The core runs at 133 MHz with eight SRAMs in a 64-pad ring.
 
-![Layout of run R17 with seal ring and fill](runs/r17_layout.png)
+![Layout of run R19 with seal ring and fill](runs/r19_layout.png)
 
-**Status: release 2.0, not signed off: sign-off gives SIGNOFF PASS, and one of the project's own targets is missed.** One trial alone draws 0.534 of full load (trial 3 on the full-load words) against the limit of 0.50, as signoff/pending lists. Main is the four-trial chip, laid out in run R17 (runs/r17_signoff.rst) with rx_clk and tx_clk timed at 8.84 ns. Sign-off of R17's database with the files of 716f88c gives SIGNOFF PASS with all 29 checks passed, and `signoff run --release` on it with the files of 518efe2 gives SIGNOFF PASS with 30 passed, the record check among them (doc/release_2.0.rst). R18, make signoff from an empty build folder at 716f88c, gave R17's final database and netlist byte for byte. The hand-off views of R17 were written and read back from its build folder (runs/r17_views.rst).
+**Status: release 2.0 with its core ring mended (run R19), not signed off: sign-off gives SIGNOFF PASS, and one of the project's own targets is missed.** One trial alone draws 0.534 of full load (trial 3 on the full-load words) against the limit of 0.50, as signoff/pending lists. Main is the four-trial chip, laid out in run R19 (runs/r19_signoff.rst) with rx_clk and tx_clk timed at 8.84 ns. R19 differs from release 2.0's run R17 in one layout input: the VDD and VSS rings of the core ring are 5 um apart, where release 2.0's were 3 um apart on TopMetal2 and broke the kit's recommended rule TM2.bR in two places, which sign-off does not show. The project's own check scripts/topmetal2_space.py finds those two places in release 2.0's layout and none in R19's. Sign-off of R19's database gives SIGNOFF PASS with all 28 checks that it ran passed, and the lock check passes on the working copy. The hand-off views of R19 were written by make signoff from its build folder.
 
-Releases are named by their commits, since the repository keeps no tags: release 1.0 is 1ce9d65 (R08), 1.1 is 94b9225 (R12), 1.2 is 92d8e05 (R15) and 2.0 is 716f88c (R17); the commits after it change only records and documents.
+Releases are named by their commits, since the repository keeps no tags: release 1.0 is 1ce9d65 (R08), 1.1 is 94b9225 (R12), 1.2 is 92d8e05 (R15) and 2.0 is 716f88c (R17). Release 2.0's GDS breaks TM2.bR in the core ring (runs/r19_signoff.rst); main after bdd38ac holds the mended ring.
 
 ## RTL freeze and changes after it
 
@@ -14,20 +14,20 @@ The RTL was frozen at commit c6e7bca. A later RTL change needs a reason from a r
 
 ## Targets and results
 
-Every figure is release 2.0's four-trial chip, from run R17 at commit 716f88c's constraints: its third sign-off run, the own checks of make signoff, or scripts/port_slack.tcl on its database with sign-off's parasitics.
+Every figure is the four-trial chip of run R19 (commit bdd38ac): its sign-off run, the own checks of make signoff, or scripts/port_slack.tcl on its database with sign-off's parasitics. The TopMetal2 space figure is scripts/topmetal2_space.py on R19's finished GDS, and on release 2.0's ring as rebuilt in run R20.
 
-| Target (specification) | Limit | Release 2.0 (R17) | Source |
+| Target (specification) | Limit | R19 | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.159 ns (func and mbist), +3.49 ns (shift) | sign-off |
-| rx_clk and tx_clk | 8.84 ns in func and mbist | timed at 8.84 ns; rx inputs setup +1.500 ns (slow), hold +0.134 ns (fast); tx outputs setup +0.844 ns (slow), hold +0.101 ns (fast) against tx_clk | sign-off, scripts/port_slack.tcl |
-| Hold at every corner | slack >= 0 | +0.010 ns worst (fast) | sign-off |
-| SPI MOSI, budget from the falling spi_sck edge | slack >= 0 | setup +2.449 / +3.034 / +3.372 ns (slow / typical / fast), hold +25.12 ns or more | scripts/port_slack.tcl |
+| Core clock, setup at slow corner with OCV, every mode | 7.518 ns, slack >= 0 | +0.157 ns (func and mbist), +3.51 ns (shift) | sign-off |
+| rx_clk and tx_clk | 8.84 ns in func and mbist | timed at 8.84 ns; rx inputs setup +1.499 ns (slow), hold +0.128 ns (fast); tx outputs setup +0.856 ns (slow), hold +0.095 ns (fast) against tx_clk | sign-off, scripts/port_slack.tcl |
+| Hold at every corner | slack >= 0 | +0.015 ns worst (fast) | sign-off |
+| SPI MOSI, budget from the falling spi_sck edge | slack >= 0 | setup +2.456 / +3.038 / +3.375 ns (slow / typical / fast), hold +25.118 ns or more | scripts/port_slack.tcl |
 | Throughput | <= 300 core cycles per codeword | 300 (throughput run, rx at 8.84 ns) | bench, sign-off goals |
 | Latency, last symbol in to first out | <= 640 core cycles, constant | 533, exactly L_rx(n) for every codeword | bench, sign-off goals |
 | No output abandoned while rx_clk runs | none at any rx period from 8.84 to 10 ns | schedule proof: the last error-bank read comes 18 rx cycles (10 ns) and 33 (8.84 ns) before it must; shortened run at n = 228 | make schedule, bench |
 | Gate-level simulation, MBIST over SPI included | every bench run passes | passes (gatesim, 24 of 24 items) | sign-off |
 | Flops behind clock gates | >= 85% | 96.2% of 5,826 flops (final netlist) | scripts/gated_flops.py |
-| Idle power / full load | <= 15% | 8.0% (2.59 of 32.44 mW, typical, extracted) | scripts/power_ratios.sh |
+| Idle power / full load | <= 15% | 8.0% (2.59 of 32.46 mW, typical, extracted) | scripts/power_ratios.sh |
 | One-trial power / full load, any one trial | <= 50% | 53.4% (trial 3 on the full-load words), 52.9% (trial 2): missed, see signoff/pending | scripts/power_ratios.sh |
 | No SRAM enabled while idle | none | no A_MEN activity in the idle run | scripts/power_ratios.sh |
 | Static IR drop per rail, fed at the pads | <= 1.6% at full load | 0.31% on VDD, 0.32% on VSS | sign-off |
@@ -37,6 +37,7 @@ Every figure is release 2.0's four-trial chip, from run R17 at commit 716f88c's 
 | Scan | 4 chains, equal within one flop, 25 MHz | 1,455, 1,455, 1,455 and 1,454 flops; shift simulation passes every chain of the final netlist | scripts/scan_shift.sh |
 | Layers | signals Metal1 to TopMetal1, TopMetal2 power only | no signal net or port on TopMetal2 | sign-off, scripts/check_floorplan.py |
 | DRC, LVS | clean | both clean (markers inside the kit's pad cells where a bond pad meets its I/O cell are not counted) | sign-off |
+| The kit's recommended rule TM2.bR | TopMetal2 space >= 5.0 um beside a line wider than 5.0 um over more than 50.0 um | 0 violations (release 2.0's ring, R20: 2, at (955.44, 350.16) and (955.44, 1,944.30) um) | scripts/topmetal2_space.py |
 | Electrical | slew, capacitance, fanout within limits | no pin over its limit at any corner; sign-off holds the 17 listed pad pins that face the board to their delay tables' range and does not judge their slew | sign-off |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30, 15 of 20 | sign-off |
 
