@@ -168,7 +168,7 @@ Clocks, resets and modes
 
 rx_clk and tx_clk are timed at the fastest rx clock that the interface allows, so every rx period from 8.84 to 10 ns is covered. The three pad clocks are asynchronous in func and mbist. Single signals cross through two-flop synchronizers behind the wrapper sync_2ff, the links through Gray-pointer FIFOs, and the SPI front end talks to the register file by a toggle handshake with held data. Every crossing is bounded by set_max_delay of at most one core period. In shift mode the tester drives the three clock pads with one 25 MHz clock, so the three are timed together.
 
-tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads, so the two pads' delays cancel to first order and the board sees data and clock from one source. The data leave from flops on the rx_clk tree through one delay cell (sg13g2_dlygate4sd3_1) in front of each pad, which the clock-tree stage of the flow inserts and keeps out of the timing repair. The margin is set by hold at the fast corner, where a falling data pad is 0.53 ns quicker than the rising clock pad (R07's fast-corner hold path). With the smaller sg13g2_dlygate4sd1_1 (0.15 ns) run R07 missed hold by 6 ps. The larger cell adds 0.18 ns at the fast corner and 0.40 ns at the slow one. Sign-off of run R17, the closing run of release 2.0, measures these margins at the tx pins with rx_clk and tx_clk at 8.84 ns (worst of the 11 outputs at each corner):
+tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an output pad of the same type as the tx data pads, so the two pads' delays cancel to first order and the board sees data and clock from one source. The data leave from flops on the rx_clk tree through one delay cell (sg13g2_dlygate4sd3_1) in front of each pad, which the clock-tree stage of the flow inserts and keeps out of the timing repair. The margin is set by hold at the fast corner, where a falling data pad is 0.53 ns quicker than the rising clock pad (R07's fast-corner hold path). With the smaller sg13g2_dlygate4sd1_1 (0.15 ns) run R07 missed hold by 6 ps. The larger cell adds 0.18 ns at the fast corner and 0.40 ns at the slow one. Sign-off of run R19 (release 2.0 with its core ring mended) measures these margins at the tx pins with rx_clk and tx_clk at 8.84 ns (worst of the 11 outputs at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +177,14 @@ tx_clk is rx_clk forwarded through its own branch of the rx_clk tree to an outpu
      - Setup slack
      - Hold slack
    * - slow
-     - +0.844 ns (tx_data[7])
-     - +0.880 ns (tx_data[1])
+     - +0.856 ns (tx_data[7])
+     - +0.861 ns (tx_data[1])
    * - typical
-     - +2.307 ns (tx_data[7])
-     - +0.344 ns (tx_data[1])
+     - +2.313 ns (tx_data[7])
+     - +0.334 ns (tx_data[1])
    * - fast
-     - +3.107 ns (tx_data[7])
-     - +0.101 ns (tx_data[1])
+     - +3.111 ns (tx_data[7])
+     - +0.095 ns (tx_data[1])
 
 In R08 the hold margin at fast was only +0.075 ns, because an sg13g2_buf_4 drove the branch to the tx_clk pad with a slow edge, which delayed that pad by about 0.13 ns. The tree stage now gives such a buffer sg13g2_buf_8, which moves tx_clk earlier.
 
