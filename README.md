@@ -72,6 +72,6 @@ The project needs OpenROAD with ORFS ($FLOW_HOME), Yosys with read_slang, Verila
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, gated flops, power ratios, floorplan, the clock report, and the TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR) on the finished GDS |
 | `make views` | the hand-off views of the final database in build/views (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode, pad table, scan chains), each read back |
 
-CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit 716f88c, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 1,006 s with THREADS=4 while other runs shared the machine. Its signoff-ci ends in SIGNOFF PARTIAL with every check it runs passed, mutants included, and the placed database came out byte-identical to run R17's.
+CI runs `.ci/run`, which installs what it uses and then runs `make ci`. From a clean clone of commit d01ab82, started with an empty environment (env -i with only PATH) and an empty HOME, its own install step included, it passed in 1,591 s with THREADS=4 while a sign-off run shared the machine. The self-test of the TopMetal2 space check passed its 13 cases, signoff-ci ends in SIGNOFF PARTIAL with every check it runs passed, mutants included (the lock is not applicable in a clone with no lock beside it), and the placed database came out byte-identical to run R19's.
 
 build/ is a link to a cache folder on the build machine and is never committed; a clean checkout builds everything from the committed files.
