@@ -1,9 +1,11 @@
 Release 2.0
 ===========
 
-Release 2.0 hands over the four-trial Gomelo-RSD chip as built by run R17 (runs/r17_signoff.rst). Its flow stages ran on commit 5a50320's files, its ECO stage on a01d523's, and its closing sign-off on 716f88c's, whose constraints bound the one scan hop that timing rx_clk at 8.84 ns made visible. None of the later commits changes a layout input.
+Release 2.0 hands over the four-trial Gomelo-RSD chip as built by run R17 (runs/r17_signoff.rst). Its flow stages ran on commit 5a50320's files, its ECO stage on a01d523's, and its closing sign-off on 716f88c's, whose constraints bound the one scan hop that timing rx_clk at 8.84 ns made visible. Commit bdd38ac, after the release, changes one layout input, the spacing of the core ring (below).
 
 Sign-off gives SIGNOFF PASS on R17 with all 29 checks passed, and ``signoff run --release`` gives SIGNOFF PASS with 30 passed, the record check against runs/signoff.csv among them. One of the project's own checks fails, the one-trial power ratio (signoff/pending), so release 2.0 is not signed off. The hand-off views were written from R17's build folder and read back (runs/r17_views.rst).
+
+Release 2.0's GDS breaks the kit's recommended rule TM2.bR (TopMetal2 space of 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um) in two places: the VDD and VSS rings of the core ring, 10 um wide, run 3 um apart along the south and north sides of the core, at (955.44, 350.16) and (955.44, 1,944.30) um. Sign-off does not show it. scripts/topmetal2_space.py finds both in run R20, a rebuild of release 2.0's files, and main holds the ring 5 um apart from bdd38ac on (run R19, runs/r19_signoff.rst).
 
 Contents
 --------
