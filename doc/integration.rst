@@ -3,7 +3,7 @@ Integration notes
 
 Gomelo-RSD is a complete chip of 1,911 x 2,302 um in IHP SG13G2, with one ring of 64 pads and a 70 um bond pad on the outside of each. Codewords arrive from the demodulator FPGA on the west side and leave for the frame processor on the east side. Clock, reset and SPI enter from the north, and the test pins are on the south. The interface specification defines the ports and registers, and here we add what the package, the board and chip integration need to build the chip into a system.
 
-The layout, timing, power and test figures come from run R19 (runs/r19_signoff.rst), unless a figure names another source. R19 is release 2.0 with its core ring mended: the VDD and VSS rings are 5 um apart, as the kit's recommended rule TM2.bR asks, where release 2.0's run R17 had them 3 um apart. Sign-off of R19 gives SIGNOFF PASS, with all 28 checks that it ran passed, and its lock check passes on its own. One of the project's own targets, the one-trial power ratio, is missed, so the chip is not signed off, and the miss is listed at the end. The hand-off views of R19 were written by make signoff from its build folder; runs/r17_views.rst describes the views and how they are read back.
+The layout, timing, power and test figures come from run R19 (runs/r19_signoff.rst), unless a figure names another source. R19 is release 2.0 with its core ring mended: the VDD and VSS rings are 5 um apart, as the kit's recommended rule TM2.bR asks, where release 2.0's run R17 had them 3 um apart. Sign-off of R19 gives SIGNOFF PASS, with all 28 checks that it ran passed, and ``signoff run --release`` on it gives SIGNOFF PASS with 30 passed. One of the project's own targets, the one-trial power ratio, is missed, so the chip is not signed off, and the miss is listed at the end. The hand-off views of R19 were written by make signoff from its build folder; runs/r17_views.rst describes the views and how they are read back.
 
 Clocks
 ------
@@ -414,7 +414,7 @@ Pad  Name         Side   Function     Direction  Cell                 Bond pad x
 Known misses
 ------------
 
-R19 ends in SIGNOFF PASS, with all 28 checks that sign-off ran there passed (lock, frozen, rebuilt, levels, faults and record are not applicable in its clone), and the lock check passes on its own. Of the project's own checks only the one-trial power ratio fails, and it is listed in signoff/pending. The chip is therefore not signed off, and ``make signoff`` ends with an error after it has built and read back the hand-off views.
+R19 ends in SIGNOFF PASS, with all 28 checks that sign-off ran there passed (lock, frozen, rebuilt, levels, faults and record are not applicable in its clone), and ``signoff run --release`` on it gives SIGNOFF PASS with 30 passed. Of the project's own checks only the one-trial power ratio fails, and it is listed in signoff/pending. The chip is therefore not signed off, and ``make signoff`` ends with an error after it has built and read back the hand-off views.
 
 .. list-table::
    :header-rows: 1

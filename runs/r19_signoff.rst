@@ -38,6 +38,12 @@ The sign-off run of make signoff::
 
 The lock check was not applicable in the clone, which has no lock beside it. ``signoff run --only lock`` in the repository's own checkout at b0eb646 (bdd38ac and the TopMetal2 space check) then passed it, 2 of 2 items. The DRC check took 78 min. The 838 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are the same kind as R17's and are not counted by sign-off.
 
+``signoff run --release`` on R19's database, started in the repository's checkout at 8c64fde (d01ab82, which changed only the two TopMetal2 scripts, landed while it ran), then gave::
+
+   SIGNOFF PASS gomelo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed 17 of 17 items against runs/signoff.csv. Its DRC took 24 min, with the note that the kit's extra rules were not run for a release of over 10,000 cells; the make signoff run above ran them and passed.
+
 .. list-table::
    :header-rows: 1
 

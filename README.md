@@ -4,7 +4,7 @@ Gomelo-RSD is a parallel-trial GMD Reed-Solomon decoder chip for the CCSDS RS(25
 
 ![Layout of run R19 with seal ring and fill](runs/r19_layout.png)
 
-**Status: release 2.0 with its core ring mended (run R19), not signed off: sign-off gives SIGNOFF PASS, and one of the project's own targets is missed.** One trial alone draws 0.534 of full load (trial 3 on the full-load words) against the limit of 0.50, as signoff/pending lists. Main is the four-trial chip, laid out in run R19 (runs/r19_signoff.rst) with rx_clk and tx_clk timed at 8.84 ns. R19 differs from release 2.0's run R17 in one layout input: the VDD and VSS rings of the core ring are 5 um apart, where release 2.0's were 3 um apart on TopMetal2 and broke the kit's recommended rule TM2.bR in two places, which sign-off does not show. The project's own check scripts/topmetal2_space.py finds those two places in run R20, a rebuild of release 2.0's files, and none in R19. Sign-off of R19's database gives SIGNOFF PASS with all 28 checks that it ran passed, and the lock check passes in the repository's checkout. The hand-off views of R19 were written by make signoff from its build folder.
+**Status: release 2.0 with its core ring mended (run R19), not signed off: sign-off gives SIGNOFF PASS, and one of the project's own targets is missed.** One trial alone draws 0.534 of full load (trial 3 on the full-load words) against the limit of 0.50, as signoff/pending lists. Main is the four-trial chip, laid out in run R19 (runs/r19_signoff.rst) with rx_clk and tx_clk timed at 8.84 ns. R19 differs from release 2.0's run R17 in one layout input: the VDD and VSS rings of the core ring are 5 um apart, where release 2.0's were 3 um apart on TopMetal2 and broke the kit's recommended rule TM2.bR in two places, which sign-off does not show. The project's own check scripts/topmetal2_space.py finds those two places in run R20, a rebuild of release 2.0's files, and none in R19. Sign-off of R19's database gives SIGNOFF PASS with all 28 checks that it ran passed, and `signoff run --release` on it in the repository's checkout (files of 8c64fde) gives SIGNOFF PASS with 30 passed, the lock and record checks among them. The hand-off views of R19 were written by make signoff from its build folder.
 
 Releases are named by their commits, since the repository keeps no tags: release 1.0 is 1ce9d65 (R08), 1.1 is 94b9225 (R12), 1.2 is 92d8e05 (R15) and 2.0 is 716f88c (R17). Release 2.0's GDS breaks TM2.bR in the core ring (runs/r19_signoff.rst); main after bdd38ac holds the mended ring.
 
